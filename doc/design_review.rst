@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, in readings for ordinary operation, for limits, errors and mode changes, and for budgets. Each reviewer worked concrete cases through the plan and recomputed its budgets. A second reading of the plan added the cases S1 to S5. Every finding below was fixed in the plan or the specification, and each names the test or run that covers it. Test names are runs of the testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Write-back uses every lane pair's write port in the same cycle. With one load buffer the intake loads one pair at a time, and a program with 12 writes reaches 4.0 cycles a hit.
+     - high
+     - A two-record load buffer in each lane pair, so all pairs load in the same free cycle. W + 5 + D writes fit in 24 cycles.
+     - ``full_load`` throughput figure
+   * - R2
+     - Two hits with equal barycentrics on different primitives must sample different texels, but no input carries texture coordinates.
+     - high
+     - The alpha test fetches a texture-coordinate record by primitive ID over the texel link.
+     - reference model comparison in every run, ``full_load``
+   * - R3
+     - The root gate closes with verdicts still queued, during a microcode write, or in reset, so verdicts are lost and registers miss the reset.
+     - high
+     - The root gate is open while reset is low, a hit is offered or held, a warp is resident, a stage is valid, a queue holds an entry, a texel is owed or a microcode access is under way.
+     - ``axi`` (load from idle), ``backpressure`` (verdict link held after the last warp), four-state reset simulation
+   * - R4
+     - With a link's ready held low, eight warps produce 64 queue entries.
+     - high
+     - A queue row is reserved at decode, and an instruction without room is squashed and issued again.
+     - ``backpressure``
+   * - R5
+     - The throughput rested on an unstated texel latency.
+     - medium
+     - Stall counts in every instruction and a 24-cycle L1 model in the full-load run, with the budget derived in the specification.
+     - ``full_load``
+   * - R6
+     - A toggle handshake at rest after an odd number of commits lets a control reset alone write the microcode.
+     - high
+     - A four-phase handshake that returns to zero, and the core side clears its half while ``ctl_rst_n`` is low.
+     - ``reset_ctl`` (odd commits, reset in each cycle of a commit, read back)
+   * - R7
+     - A return owed before a core reset answers a new request with the same tag.
+     - high
+     - The L1 drops every return owed at a core reset, and the engine discards and counts a return with no pending request.
+     - ``stray``, L1 model in the reset runs
+   * - R8
+     - 80 threads with two slots do not fit one staging macro or the tag at 10 lanes.
+     - medium
+     - Two slots a thread at 6 and 8 lanes and one at 10, tag of slot, warp and thread.
+     - short runs at 6 and 10 lanes outside sign-off
+   * - R9
+     - A registered ready that is still high on the edge that first samples reset completes a transfer that is then lost.
+     - low
+     - The specification drops a transfer that completes on a reset's first edge, and the integration notes say so for each link.
+     - reset runs with a transfer on that edge
+   * - R10
+     - With ``scan_en`` fixed in the layout flow, hold repair never sees the shift paths.
+     - medium
+     - One layout SDC with both functional clocks and ``scan_en`` free. Only the sign-off mode SDCs set it.
+     - shift-mode hold at sign-off
+   * - R11
+     - The unit table added up to 40,000 cells, so the lane rule would have picked 10 lanes.
+     - high
+     - The table counts load buffers, queues, the clock tree and hold buffers, and ``LANES`` is set from the placed count.
+     - first synthesis and placement counts in the run records
+   * - R12
+     - The insertion budget had 5 ps of margin and left out the east-edge sinks, and the root gate stood where a macro was.
+     - medium
+     - The corner is kept clear, the trunk uses SLVT repeaters, and the budget is made for the latest sink with 25 ps of margin.
+     - clock insertion and skew script on every tree
+   * - R13
+     - An LVT register's fast clock-to-output misses the macros' 50 ps hold on hundreds of nets.
+     - medium
+     - The macro clock pins are tapped 30 to 40 ps early, and the control tree is built to the core tree's latency.
+     - fast-corner hold at sign-off, hold buffer count in the run records
+   * - R14
+     - The macros have typical views only, and 5% derate on them fails the sign-off constraint check.
+     - low
+     - The SDC sets a 10% cell derate on the macros.
+     - sign-off ``sdc`` check
+   * - S1
+     - A fetch without ``WAIT`` followed by an early verdict frees the warp while its return is owed, and the late return lands in the next hit's thread.
+     - high
+     - A warp is not freed until every return owed to it is written or discarded, and a fetch whose slot is still busy is issued again.
+     - ``defers`` (late return after an early verdict)
+   * - S2
+     - No rule starts a partly filled warp, so the last hits of traversal can wait forever, and the clock gate and microcode lock ignore held hits.
+     - high
+     - A warp starts when full or 96 cycles after its first hit, and held hits count as busy for the root gate and the microcode lock.
+     - ``partial``
+   * - S3
+     - A disabled engine's defers take every freed verdict queue entry, so a resident warp's verdict never finds room.
+     - high
+     - A defer of a disabled engine enters the verdict queue only while the queue is empty.
+     - ``defers`` (disabled engine with a waiting warp and the verdict link held)
+   * - S4
+     - Staging feeds one lane pair a cycle, so the drain needs 12 free cycles a warp at 8 lanes and the write budget fails.
+     - high
+     - A drain buffer in each lane pair, filled from staging ahead of time, so all pairs drain in the same free cycle.
+     - ``full_load`` throughput figure
+   * - S5
+     - A program can overwrite the register that holds the ray ID, so a later defer goes to the wrong ray.
+     - high
+     - ``r0`` is read only, and an instruction that names it as a destination is unsupported and ends in defer.
+     - ``defers`` (``r0`` as destination, step limit)

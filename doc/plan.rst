@@ -1,0 +1,370 @@
+Viburnum-AHE specification
+==========================
+
+Viburnum-AHE is the any-hit engine of one ray-tracing unit of the GPU. It runs short, restricted any-hit programs (alpha tests, instance masks) on candidate hits next to traversal, so that those hits skip the round trip to the shader array. A program that does not fit returns a defer verdict, and the hit then goes to the shader array. The GPU has 96 ray-tracing units with one engine each.
+
+The engine is one flat block, ``ahe``, built in ASAP7 at 850 MHz with 12 SRAM macros and about 50,000 placed cells. What is seen at the ports and through the registers is specified in the interface specification, which also gives the instruction set. This document gives the structure, the budgets and the physical plan. The units' internals are described in the microarchitecture chapter.
+
+Units
+-----
+
+Data flows from west to east. Hit records enter on the west edge and are loaded into the lane pairs, the lanes run the program that the sequencer broadcasts, texel requests and returns pass through the texel port on the east edge, and verdicts leave on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Clock
+     - Planned cells
+   * - ``ahe_intake``
+     - hit link, warp fill and start, one two-record load buffer in each lane pair
+     - core
+     - 4,000
+   * - ``ahe_sequencer``
+     - warp state, warp select, PC, microcode fetch and decode, instruction broadcast, queue reservation
+     - core
+     - 5,000
+   * - ``ahe_lane_pair`` (``LANES``/2 copies)
+     - two context macros, two ``ahe_lane`` instances, load and drain buffers
+     - core
+     - 6,750 each
+   * - ``ahe_lane``
+     - 32-bit integer ALU, 16x16 multiply-accumulate, texel request and verdict formation for one thread
+     - core
+     - inside the pair
+   * - ``ahe_texel_port``
+     - request queue, tags, pending bits, two staging macros, drain into the lane pairs
+     - core
+     - 5,000
+   * - ``ahe_verdict_port``
+     - verdict queue and link
+     - core
+     - 1,500
+   * - ``ahe_ctl``
+     - AXI4-Lite slave, control and status registers, microcode load path
+     - ctl
+     - 2,000
+   * - clock gates and tree
+     - root gate, lane-pair gates, bank gates, tree buffers
+     - 
+     - 1,500
+   * - hold and repair buffers
+     - mostly on macro inputs
+     - 
+     - 4,000
+
+The planned cells add up to 50,000 at ``LANES`` = 8, with 27,000 in the lanes. ``LANES`` may be 6, 8 or 10. It is set to the allowed value whose placed cell count comes nearest 50,000, from the counts of the first synthesis and placement recorded in the run records.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - microcode
+     - ``fakeram_256x64``, single port
+     - 2
+     - 512 instructions of 64 bits, bank selected by PC[8]
+   * - context
+     - ``fakeregfile_64x64``, one read and one write port
+     - ``LANES``
+     - two copies per lane pair with equal contents, word = warp x 8 + register, bits [31:0] for lane 2p and [63:32] for lane 2p+1
+   * - texel staging
+     - ``fakeregfile_64x64``
+     - 2
+     - even threads in one macro and odd threads in the other, word = {slot, warp, thread/2}
+
+The two copies of a lane pair's context store are written together, and each gives one operand read a cycle, so every thread reads two operands an instruction. The per-bit write mask lets one lane's half be written alone. The macros are reached only through the wrappers ``ahe_ucode_ram``, ``ahe_ctx_ram`` and ``ahe_stage_ram``, which hold every select and enable low unless an access is made. The behavioural models in ``models/`` give read data after the clock edge and an undefined result for a read and a write of one address in the same cycle. The design never makes such an access.
+
+Pipeline
+--------
+
+The sequencer issues one warp instruction a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - S
+     - round-robin pick of a ready warp, its PC muxed onto the microcode address pins
+   * - 1
+     - F
+     - microcode read into the instruction register
+   * - 2
+     - D
+     - decode, queue reservation, context read addresses broadcast to every lane pair
+   * - 3
+     - R
+     - context read into the operand registers
+   * - 4 to 6
+     - E1 to E3
+     - ALU in E1, multiply-accumulate over E1 to E3
+   * - 7
+     - W1
+     - write-back mux and arbitration with the intake and the texel drain
+   * - 8
+     - W2
+     - context write at the end of the cycle
+
+A warp is ready when it is resident, is not waiting for texels, and its stall count has run out. The stall count is loaded from the instruction in F, so a warp issues at most every third cycle, and with eight warps resident the engine can issue every cycle without a scoreboard. A dependent instruction issued 7 cycles after its producer sends its read address in cycle 9, one edge after the producer's write, so no read and write of one address meet.
+
+Texel and verdict instructions write into queues that drain one entry a cycle onto their links. The sequencer reserves a row of ``LANES`` entries when such an instruction decodes. An instruction that finds no free row is squashed and its warp issues it again after its stall count, so holding a link's ready low stalls the warps and never overflows a queue. The defers of a disabled engine enter the verdict queue only while it is empty, so a resident warp always finds a row within a bounded time.
+
+Write-back has priority on the context write port of every lane pair. In a cycle without write-back each lane pair writes one word from its drain buffer, or else from its load buffer. Because write-back uses all pairs in the same cycle, each pair has its own two-record load buffer and its own drain buffer, which the texel port fills from staging ahead of time.
+
+Workload and throughput
+-----------------------
+
+The planned workload is a 16-instruction alpha test. It fetches the primitive's 64-bit texture-coordinate record by primitive ID, masks the instance ID, interpolates the two texture coordinates with four multiply-accumulates, fetches one texel, compares its alpha with a threshold and returns accept or ignore.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PC
+     - Instruction
+     - Stall
+     - Note
+   * - 0
+     - ``TEX r5, PAIR, a = r1, b = 0x10000``
+     - 3
+     - coordinate record {dv_t, du_t, dv_s, du_s}
+   * - 1
+     - ``AND r2 = r2 & mask``
+     - 7
+     - 
+   * - 2
+     - ``SLTU r2 = r2 < 1``, ``WAIT``
+     - 3
+     - 1 when the instance is masked out
+   * - 3
+     - ``PKLO r7 = {r5[15:0], r4[15:0]}``
+     - 3
+     - {du_s, u}
+   * - 4
+     - ``PKHI r3 = {r5[31:16], r4[31:16]}``
+     - 3
+     - {dv_s, v}
+   * - 5
+     - ``PKLO r5 = {r6[15:0], r4[15:0]}``
+     - 3
+     - {du_t, u}
+   * - 6
+     - ``PKHI r6 = {r6[31:16], r4[31:16]}``
+     - 3
+     - {dv_t, v}
+   * - 7
+     - ``MAC r7 = r7 product + 0``
+     - 3
+     - 
+   * - 8
+     - ``MAC r5 = r5 product + 0``
+     - 4
+     - 
+   * - 9
+     - ``MAC r7 = r3 product + r7``
+     - 3
+     - s
+   * - 10
+     - ``MAC r5 = r6 product + r5``
+     - 7
+     - t
+   * - 11
+     - ``TEX r6, a = r7, b = r5``, ``WAIT``
+     - 3
+     - texel, alpha in [31:24]
+   * - 12
+     - ``SHR r6 = r6 >> 24``
+     - 7
+     - 
+   * - 13
+     - ``SLTU r6 = r6 < threshold``
+     - 7
+     - 1 when transparent
+   * - 14
+     - ``OR r6 = r6 | r2``
+     - 7
+     - 
+   * - 15
+     - ``VRD r6``: ignore if nonzero, else accept
+     - 3
+     - 
+
+The program makes W = 13 register writes and drains D = 3 returned words a thread, and sends two requests a hit.
+
+The target of one hit every 3 cycles at 8 lanes gives each warp of eight hits 24 cycles, and each warp slot must turn over in 8 x 24 = 192 cycles. The budget for each shared resource follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Load per warp of 8 hits
+     - Available
+   * - issue slots
+     - 16 instructions
+     - 24 cycles
+   * - context write port of each lane pair
+     - W + 5 + D = 13 + 5 + 3 = 21 writes
+     - 24 cycles
+   * - texel request and return links
+     - 16 transfers each
+     - 24 cycles
+   * - verdict link
+     - 8 transfers
+     - 24 cycles
+
+The turnover of a warp slot is the fill time, the load of the last record, and the run of the program. With the texture L1 answering 24 cycles after it accepts a request, a fetch's round trip is about 38 cycles: 8 cycles from issue to the link, 24 in the L1, and 6 for staging, the drain buffer and two context writes. The program's run is then about 3 + 7 + 38 (first fetch) + 29 (PC 3 to 10) + 38 (second fetch) + 21 (PC 12 to 14) + 8 (the verdict reaches its queue) = 144 cycles. With 24 cycles of fill and 6 of load the slot turns over in about 174 cycles, 18 cycles inside the 192 available, which covers lost issue cycles when several warps are ready at once and writes that wait for a free port cycle. The full-load run of the testbench measures the result as ``cycles_per_hit``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``core_clk``
+     - port ``core_clk``, south-west corner
+     - 1.176 ns
+     - main clock
+   * - ``ctl_clk``
+     - port ``ctl_clk``, beside it
+     - 2.352 ns
+     - divided upstream, rising edges aligned with ``core_clk``, timed as synchronous
+   * - ``scan_clk``
+     - ports ``core_clk`` and ``ctl_clk`` in shift mode
+     - 10.0 ns
+     - asynchronous to both, defined only in shift mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``constraints/ahe_func.sdc``
+     - ``scan_en`` = 0
+     - ``core_clk``, ``ctl_clk``
+   * - ``shift``
+     - ``constraints/ahe_shift.sdc``
+     - ``scan_en`` = 1
+     - ``scan_clk``
+
+Transfers between the control and core domains are timed as single-cycle paths at 1.176 ns. Event transfers (microcode accesses) use a four-phase request and acknowledge, so neither side needs to know the phase of the slower clock, and no synchronizer is used. The layout flow uses ``constraints/ahe_flow.sdc``, with both functional clocks and ``scan_en`` left free, so that placement and hold repair see the shift paths too. Only the two sign-off mode files set ``scan_en`` by case analysis.
+
+Both resets are active low and synchronous. Each clears its own domain at the first edge that samples it low, and every clock gate of a domain is held open while its reset is low, so every register sees the reset. The minimum lengths are 4 core cycles for ``core_rst_n`` and 2 control cycles for ``ctl_rst_n``. One edge clears every core register, and the other three cycles make sure that the control domain samples ``CORE_RESET`` at one of its own edges. Two control cycles give the core side at least four of its edges with ``ctl_rst_n`` low, so it clears its half of the microcode handshake whatever the phase.
+
+Clock gating
+------------
+
+The core clock passes a root gate at the south-west corner, then one gate for each lane pair and one for the texel port, and then register-bank gates. The control clock has a root gate of its own. Every gate is an ICG cell of the kit behind the wrapper ``ahe_clock_gate``, with its test enable on ``scan_en``.
+
+The root gate is open while ``core_rst_n`` is low, a hit is offered or held, any warp is resident, any pipeline stage is valid, a queue holds an entry, a texel is owed or a microcode access is under way. It closes only when all of these are false, which keeps idle power low. A lane pair's gate is open only while that pair has an active thread in the pipeline or a word in its load or drain buffer. Only the link handshake registers and the wake and reset logic see every cycle, so at least 92% of the flops sit behind a gate.
+
+Scan
+----
+
+Full scan is inserted after synthesis with ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``, which stand in the RTL with the outputs tied low. Seven chains hold the core domain and one holds the control domain, so that no chain mixes clocks. The chains are stitched by location after global placement and end on no synchronizer stage.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle at 53% utilization of standard cells and macros. The plan's first estimate is 5,300 um\ :sup:`2` of standard cells (about 5,000 scan flops at 0.33 um\ :sup:`2` and 45,000 other cells at 0.08 um\ :sup:`2`) and 3,745 um\ :sup:`2` of macros (two 16.72 x 42.0 um microcode macros and ten 8.36 x 28.0 um register files). That gives a core of 17,070 um\ :sup:`2`, about 165 by 103 um. The outline is set from the placed area of the scan netlist before it is frozen, and the run records give the figure.
+
+::
+
+   north
+   +---------+--------+--------+--------+--------+---------+
+   | intake  | pair 0 | pair 1 | pair 2 | pair 3 | texel   |
+   | verdict | [ctx]  | [ctx]  | [ctx]  | [ctx]  | port    |
+   |         | [ctx]  | [ctx]  | [ctx]  | [ctx]  | [stage] |
+   |         | lanes  | lanes  | lanes  | lanes  | [stage] |
+   |         +--------+--------+--------+--------+         |
+   | root    | [ucode] sequencer [ucode]   ctl   |         |
+   +---------+-----------------------------------+---------+
+    clock corner (SW)       AXI4-Lite (south)
+
+The lane pairs are four columns in the middle of the die. Each has its two context macros stacked, pins facing the pair's lane logic, and is kept together by a placement region with channels between the regions. The microcode macros stand on the south side below the lane pairs, one in R0 and one in MY, with their pin edges facing the sequencer between them, so that the warp-select path is short and the instruction broadcast reaches every pair. The south-west corner holds no macro within 20 um, to leave room for the root buffer and gate. The staging macros stand on the east edge beside the texel port with their pins facing west. Macros are placed in R0 or MY only, since their pins are on M4 on one edge. Macros block M1 to M4, so signals cross them on M5 to M7.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``hit_*``, ``vrd_*``
+     - west
+   * - ``tex_req_*``, ``tex_rsp_*``
+     - east
+   * - ``axi_*``
+     - south
+   * - clocks, resets, ``scan_*``
+     - south-west corner
+
+Power grid and IR drop
+----------------------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps over the cells and across the macros' M4 supply pins, M7 straps, and wide M8 and M9 straps that join the bumps. Bumps lie on a 48 um grid over the block with VDD and VSS alternating in both directions. The grid's origin is the die's lower-left corner offset by 24 um in x and y, so the first VDD bump sits at (24, 24) um. The sign-off run takes the bump footprints on M9 as the power sources.
+
+Static IR drop is linear in current, so the limit of 3% at 1.25 times full-load power is held as 2.4% at the full-load power that the sign-off run measures. The block is one level with its own bumps, so the whole budget belongs to its grid. The kit's macro views carry a placeholder clock-pin energy of 1.345 pJ an edge, about 2.3 mW for each clock pin at 850 MHz, and the sign-off run adds the specified 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``. A script of the flow writes a run-time copy of each macro view with its internal power removed and its timing unchanged, which the sign-off configuration names.
+
+Clock tree
+----------
+
+The clock enters at the south-west corner, and most sinks sit in the lanes and context macros to the east, so the latest sinks are the staging macros and texel port on the east edge. The budget is made for them with at least 25 ps of margin under the 350 ps limit, read at the slow corner with the late derate.
+
+The trunk from the root gate to the lane-pair gates and the texel port runs on M6 and M7 with SLVT repeaters. By the delay model of buffered global wires (Performance optimization of global interconnect based on dual supply and dual threshold voltages, section 2.1) the best repeater spacing is h = sqrt(2 r_s (c_0 + c_p) / (r c)). For an SLVT BUFx12f at the slow corner the Liberty tables give r_s of about 0.55 kohm and an effective c_0 + c_p of about 31 fF, and M6 has r = 11.9 ohm/um and c = 0.176 fF/um, so h is about 130 um and the delay about 0.27 ps/um. The same paper's section 3 shows that a lower threshold on the repeaters buys delay for leakage. With one supply, SLVT on the few trunk repeaters is the only part of it that applies here.
+
+.. list-table:: Insertion budget to the east edge (slow corner, late derate)
+   :header-rows: 1
+
+   * - Part
+     - Delay
+   * - clock port buffer and root gate
+     - 45 ps
+   * - trunk, about 260 um with two repeaters
+     - 85 ps
+   * - lane-pair or texel-port gate
+     - 40 ps
+   * - two levels of leaf buffers and wires
+     - 90 ps
+   * - 5% late derate
+     - 13 ps
+   * - total
+     - 273 ps, 77 ps under the limit
+
+The sinks near the root get added delay, so that the skew between registers stays within 80 ps. The macros' clock pins are taken off the macro tree and tapped 30 to 40 ps ahead of the registers that drive their inputs, because their typical-only views keep a 50 ps hold requirement at the fast corner that a register launching on the same edge cannot meet without many hold buffers, and the read paths have slack to give. The control clock's tree is built to the core tree's latency, so that paths between the two domains need no padding.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``hit_*``, ``vrd_*``
+     - ``core_clk``
+     - 500 ps
+   * - ``tex_req_*``, ``tex_rsp_*``
+     - ``core_clk``
+     - 640 ps
+   * - ``axi_*``
+     - ``ctl_clk``
+     - 940 ps
+   * - resets and ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 500 ps in ``func``, 3 ns in ``shift``
+
+Setup is met at SS, 0.63 V, 100 C with 5% OCV on cells and nets (10% on the macros, which have typical views only) and 35 ps of uncertainty. Hold is met at SS and FF with 10 ps of uncertainty. Port budgets count from the mean clock arrival at the registers. Every output comes from a register, so an output path has the register's clock-to-output and the wire to the pin, within 1.176 - 0.5 = 0.676 ns on the traversal links and 0.536 ns on the texel links. Every input goes to a register through at most one level of handshake logic. Logic is LVT by default, with SLVT on critical paths up to 35% of the cells.
