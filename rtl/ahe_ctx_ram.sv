@@ -1,0 +1,24 @@
+module ahe_ctx_ram (
+  input logic clk,
+  input logic read,
+  input logic [5:0] raddr,
+  output logic [63:0] rdata,
+  input logic write,
+  input logic [5:0] waddr,
+  input logic [63:0] wdata,
+  input logic [1:0] wlanes
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk(clk),
+    .ren_in(read),
+    .raddr_in(raddr),
+    .rdata_out(rdata),
+    .wclk(clk),
+    .wen_in(write),
+    .waddr_in(waddr),
+    .wdata_in(wdata),
+    .wmask_in({{32{wlanes[1]}}, {32{wlanes[0]}}})
+  );
+
+endmodule
