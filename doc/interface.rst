@@ -292,7 +292,7 @@ The instruction that causes the defer has no other effect. A fetch that is issue
 AXI4-Lite registers
 -------------------
 
-The port serves one access at a time. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register. A read of a write-only or unmapped address returns zero with ``SLVERR``. A write to a read-only or unmapped address changes nothing and returns ``SLVERR``.
+The port serves one access at a time. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register. Addresses must be word aligned, and an address with bits [1:0] not zero is unmapped. A read of a write-only or unmapped address returns zero with ``SLVERR``. A write to a read-only or unmapped address changes nothing and returns ``SLVERR``.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ The port serves one access at a time. When a read and a write are both waiting, 
      - 
      - instruction bits [63:32]
 
-``CTRL``, ``ENTRY_PC`` and ``STEP_LIMIT`` belong to the control domain and are cleared by ``ctl_rst_n``. The counters belong to the core domain and are cleared by ``core_rst_n``. A new value of ``CTRL``, ``ENTRY_PC`` or ``STEP_LIMIT`` applies to every hit accepted, and every warp started, after the write response.
+``CTRL``, ``ENTRY_PC`` and ``STEP_LIMIT`` belong to the control domain and are cleared by ``ctl_rst_n``. The counters belong to the core domain and are cleared by ``core_rst_n``. A new value of ``CTRL``, ``ENTRY_PC`` or ``STEP_LIMIT`` applies to every hit accepted, and every warp started, after the write response. A warp takes ``ENTRY_PC`` and ``STEP_LIMIT`` when it starts, so a warp that starts after a control reset uses their reset values. A hit accepted on the edge that first samples ``ctl_rst_n`` low is deferred.
 
 A write to any ``UCODE_LO`` address stores the word in a holding register and always returns ``OKAY``. A write to ``UCODE_HI`` for pc commits ``{WDATA, holding register}`` as instruction pc. A read of ``UCODE_LO`` or ``UCODE_HI`` returns that half of instruction pc. The microcode can be written or read only while ``ENABLE`` is clear and ``BUSY`` is clear. A microcode write or read at any other time returns ``SLVERR`` and changes nothing. A microcode access waits, with no response, while the core domain is in reset, and completes once the reset ends.
 
