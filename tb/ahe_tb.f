@@ -1,0 +1,2 @@
+tb/ahe_model.sv
+tb/ahe_tb.sv
