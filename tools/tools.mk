@@ -1,0 +1,18 @@
+# tool commands for the flow
+SYNTH_EXE ?= /usr/local/bin/gatesyn
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= /usr/local/bin/poppy
+EQUIV_EXE ?= /usr/local/bin/eqcheck
+
+# synthesis script, called as SCRIPT OUT_DIR FILE_LIST SDC
+SYNTH_SCRIPT_FILE = tools/synth.tcl
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT_FILE)
+
+# the layout tool runs a Tcl script without its banner and exits
+LAYOUT_CMD = $(OPENROAD_EXE) -no_splash -exit
+
+# simulator, four states: $(call SIM_RUN,FILE_LIST,TOP,PLUSARGS)
+SIM_RUN = $(SIM_EXE) sim --threads 4 --seed 1 -f $(1) --top $(2) $(3)
+
+# the same on a gate-level netlist, with cell timing off
+SIM_NETLIST_RUN = $(SIM_EXE) sim --threads 4 --seed 1 -nospecify -f $(1) --top $(2) $(3)
