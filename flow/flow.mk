@@ -1,0 +1,123 @@
+FLOW_BUILD = build/flow
+FLOW_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ahe/base
+FLOW_LOGS = $(FLOW_BUILD)/logs
+FLOW_THREADS = 8
+
+RTL_LIST ?= rtl/ahe.f
+RTL_FILES = $(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST) 2>/dev/null)
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+PLATFORM_HOME = $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR = $(PLATFORM_HOME)/lib/NLDM
+SYNTH_LIB_FILES = $(LIBERTY_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                  $(LIBERTY_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                  $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                  $(LIBERTY_DIR)/fakeram_256x64.lib \
+                  $(LIBERTY_DIR)/fakeregfile_64x64.lib
+export SYNTH_LIB_FILES
+
+# libraries of the layout corners, for checks outside the make flow
+corner_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+  $(LIBERTY_DIR)/fakeram_256x64.lib $(LIBERTY_DIR)/fakeregfile_64x64.lib
+CI_SLOW_LIB_FILES = $(call corner_libs,SS)
+CI_FAST_LIB_FILES = $(call corner_libs,FF)
+
+# cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the
+# scan swap and the RTL. The platform sets this list itself, so it must be
+# passed on the command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/columns.tcl flow/outline.tcl flow/pins.tcl flow/scan_cells.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/load_setup.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) ; echo '$(3)' ; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
+FORCE:
+
+# synthesis
+$(FLOW_BUILD)/synth.stamp: FORCE
+	$(call content_stamp,$@,$(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT_FILE) $(SDC_FILES),$(SYNTH_LIB_FILES) $(SYNTH_EXE))
+
+$(FLOW_BUILD)/synth/ahe.v: $(FLOW_BUILD)/synth.stamp
+	@mkdir -p $(FLOW_LOGS)
+	$(SYNTH_CMD) $(FLOW_BUILD)/synth $(RTL_LIST) constraints/ahe_flow.sdc > $(FLOW_LOGS)/synth.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
+	grep -E '^=== |cells$$' $(FLOW_BUILD)/synth/synth_cells.rpt | paste - - | awk '$$4 ~ /^[0-9]+$$/ { print "cells", $$2, $$4 }'
+
+synth: $(FLOW_BUILD)/synth/ahe.v
+
+# floorplan, macros, taps, power grid and scan swap
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth/ahe.v FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/synth/ahe.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) tools/tools.mk,$(DONT_USE_CELLS) $(FLOW_THREADS) $(FLOW_MAKE))
+
+$(FLOW_BUILD)/ahe_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cp $(FLOW_BUILD)/synth/ahe.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/ahe_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan > $(FLOW_LOGS)/floorplan.log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/floorplan.log; exit 1; }
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/floorplan_def.log 2>&1
+
+floorplan: $(FLOW_BUILD)/ahe_floorplan.odb
+
+# global placement, scan stitching, repair and legal placement
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.stamp $(PLACE_SCRIPTS),)
+
+$(FLOW_BUILD)/ahe_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/ahe_floorplan.odb
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_MAKE) do-place do-3_6_place_repair_timing > $(FLOW_LOGS)/place.log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_RESULTS)/3_place.odb $@
+	cp $(FLOW_RESULTS)/3_place.sdc $(@:.odb=.sdc)
+	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/place_def.log 2>&1
+
+place: $(FLOW_BUILD)/ahe_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# continuous integration through placement
+ci-flow: $(FLOW_BUILD)/ahe_place.odb
+	FLOW_DB=$(FLOW_BUILD)/ahe_place.odb FLOW_SDC=constraints/ahe_flow.sdc FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_HOME) \
+	  SLOW_LIB_FILES='$(CI_SLOW_LIB_FILES)' FAST_LIB_FILES='$(CI_FAST_LIB_FILES)' \
+	  $(LAYOUT_CMD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_checks.log 2>&1 \
+	  || { grep -E '^FAIL|checks:' $(FLOW_LOGS)/ci_checks.log; exit 1; }
+	grep -E '^tns|^wns|^worst|^cells|checks:' $(FLOW_LOGS)/ci_checks.log
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+
+# floorplan and scan targets on the placed layout
+check-floorplan: $(FLOW_BUILD)/ahe_place.odb
+	CHECK_DEF=$(FLOW_BUILD)/ahe_place.def CHECK_CONFIG=flow/config.mk \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1 \
+	  || { grep -E '^FAIL|check:' $(FLOW_LOGS)/check_floorplan.log; exit 1; }
+	grep -E '^pass|check:' $(FLOW_LOGS)/check_floorplan.log
+
+# the same check on a small broken layout, which it must reject
+check-floorplan-bad:
+	@mkdir -p $(FLOW_LOGS)
+	@if CHECK_DEF=tests/cases/floorplan_bad/ahe_bad.def CHECK_CONFIG=tests/cases/floorplan_bad/config.mk \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed a broken layout"; exit 1; fi
+	grep -E '^FAIL|check:' $(FLOW_LOGS)/check_floorplan_bad.log
+	@echo "floorplan check rejected the broken layout, as it must"

@@ -1,0 +1,282 @@
+# CHECK_DEF names the placed layout and CHECK_CONFIG the flow settings
+set failures {}
+proc fail {text} {
+  global failures
+  lappend failures $text
+  puts "FAIL $text"
+}
+proc pass {text} {
+  puts "pass $text"
+}
+
+# layout
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/fakeram_256x64.lef
+read_lef $platform/fakeregfile_64x64.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# flow settings
+set settings {}
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+
+# targets
+set utilization_target 53.0
+set utilization_repair_allowance 5.0
+set aspect_target 1.6
+set corner_clearance 20.0
+set chain_count 8
+set control_chain 7
+set signal_top_layer M7
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+set message [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+if {abs($aspect - $aspect_target) <= 0.01 * $aspect_target} { pass $message } else { fail $message }
+if {[dict get $settings CORE_ASPECT_RATIO] != [expr {1.0 / $aspect_target}]} {
+  fail "flow setting CORE_ASPECT_RATIO is [dict get $settings CORE_ASPECT_RATIO], not [expr {1.0 / $aspect_target}]"
+}
+if {[dict get $settings CORE_UTILIZATION] != $utilization_target} {
+  fail "flow setting CORE_UTILIZATION is [dict get $settings CORE_UTILIZATION], not $utilization_target"
+}
+
+# utilization of cells, taps and macros over the core
+set cell_area 0.0
+set macros {}
+set flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[string match SDFH* [$master getName]]} {
+    lappend flops $inst
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+    lappend plain_flops $inst
+  }
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+set message [format "utilization %.1f%% against %.0f%% plus %.0f for repair" $utilization $utilization_target $utilization_repair_allowance]
+if {$utilization >= $utilization_target - 1.0 && $utilization <= $utilization_target + $utilization_repair_allowance} {
+  pass $message
+} else {
+  fail $message
+}
+
+# macros
+set corner_x [expr {[$die xMin] + $corner_clearance * $dbu}]
+set corner_y [expr {[$die yMin] + $corner_clearance * $dbu}]
+set boxes {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} { fail "macro $name is $orient, not R0 or MY" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "macro $name is not fixed" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  if {[$box xMin] < $corner_x && [$box yMin] < $corner_y} {
+    fail "macro $name lies within $corner_clearance um of the south-west corner"
+  }
+  foreach {other other_box} $boxes {
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "macros $name and $other overlap"
+    }
+  }
+  lappend boxes $name $box
+}
+pass "[llength $macros] macros checked"
+if {[llength $macros] != 12} { fail "[llength $macros] macros, not 12" }
+
+# pin sides
+set sides {
+  {hit_* west} {vrd_* west} {tex_* east} {axi_* south}
+  {core_clk corner} {ctl_clk corner} {core_rst_n corner} {ctl_rst_n corner}
+  {scan_en corner} {scan_in* corner} {scan_out* corner}
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set side ""
+  foreach rule $sides {
+    if {[string match [lindex $rule 0] $name]} { set side [lindex $rule 1]; break }
+  }
+  if {$side eq ""} {
+    if {[$bterm getSigType] ni {POWER GROUND}} { fail "port $name has no side"; incr misplaced }
+    continue
+  }
+  set box [$bterm getBBox]
+  set west [expr {[$box xMin] <= [$die xMin]}]
+  set east [expr {[$box xMax] >= [$die xMax]}]
+  set south [expr {[$box yMin] <= [$die yMin]}]
+  switch $side {
+    west { set ok $west }
+    east { set ok $east }
+    south { set ok $south }
+    corner { set ok [expr {($west || $south) && [$box xMax] <= $corner_x && [$box yMax] <= $corner_y}] }
+  }
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER} || !$ok} {
+    fail [expr {$side eq "corner" ? "port $name is not in the south-west corner" : "port $name is not on the $side edge"}]
+    incr misplaced
+  }
+}
+if {!$misplaced} { pass "[llength [$block getBTerms]] ports on their sides" }
+
+# signal layers
+foreach {name limit} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+  if {![dict exists $settings $name] || [dict get $settings $name] ne $limit} {
+    fail "flow setting $name is not $limit"
+  }
+}
+set top_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        fail "port [$bterm getName] has a pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach layer [lmap shape [odb::dbWire_getShapes $wire] { $shape getTechLayer }] {
+    if {[$layer getRoutingLevel] > $top_level} {
+      fail "signal net [$net getName] is routed on [$layer getName]"
+      break
+    }
+  }
+}
+
+# scan flops
+if {[llength $plain_flops]} {
+  fail "[llength $plain_flops] flops are not scan flops, such as [[lindex $plain_flops 0] getName]"
+}
+
+# clock port behind a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} { set next [$inst findITerm A] }
+    if {$next eq "NULL"} { return "" }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# scan inputs and the output port reached from a net through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set inverted {}
+  set queue [list $net 0]
+  set steps 0
+  while {[llength $queue] && [incr steps] < 4096} {
+    set queue [lassign $queue net inversions]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] $inversions] }
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$term getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $inversions]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet] [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set stitched {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+    fail "chain $chain: no scan_in\[$chain\]"
+    continue
+  }
+  set net [$in_port getNet]
+  set length 0
+  set inversions 0
+  set roots {}
+  set end ""
+  while {1} {
+    set loads [scan_loads $net]
+    set next [lsearch -all -inline -index 0 $loads flop]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $next] > 1} { set end "fork after $length flops"; break }
+    if {[llength $next] == 0} {
+      set names [lmap port $ports { lindex $port 1 }]
+      if {"scan_out\[$chain\]" in $names} {
+        set end "scan_out\[$chain\]"
+        set at_port [lsearch -exact -inline -index 1 $ports "scan_out\[$chain\]"]
+        incr inversions [lindex $at_port 2]
+      } else {
+        set end [expr {[llength $names] ? [join $names ", "] : "nothing after $length flops"}]
+      }
+      break
+    }
+    set inst [lindex $next 0 1]
+    incr inversions [expr {[lindex $next 0 2] + 1}]
+    if {[dict exists $stitched [$inst getName]]} { set end "a loop"; break }
+    dict set stitched [$inst getName] $chain
+    dict set roots [clock_root [$inst findITerm CLK]] 1
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} { set end "an open QN"; break }
+  }
+  set clocks [dict keys $roots]
+  set expected [expr {$chain == $control_chain ? "ctl_clk" : "core_clk"}]
+  if {$end ne "scan_out\[$chain\]"} {
+    fail "chain $chain: from scan_in\[$chain\] it ends at $end"
+  } elseif {$clocks ne [list $expected]} {
+    fail "chain $chain: $length flops clocked by {$clocks}, not $expected alone"
+  } else {
+    set polarity [expr {$inversions % 2 ? "inverting" : "not inverting"}]
+    pass "chain $chain: $length flops on $expected from scan_in\[$chain\] to scan_out\[$chain\], $polarity"
+  }
+}
+set unstitched [expr {[llength $flops] - [dict size $stitched]}]
+if {$unstitched} { fail "$unstitched scan flops are on no chain" }
+
+if {[llength $failures]} {
+  puts "floorplan check: [llength $failures] failures"
+  exit 1
+}
+puts "floorplan check: passed"
+exit 0
