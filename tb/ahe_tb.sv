@@ -895,7 +895,6 @@ module ahe_tb;
                                           bit [31:0] write_data, bit [3:0] strobe, int aw_delay,
                                           int w_delay, bit do_read, bit [15:0] read_address,
                                           int ar_delay, int response_delay);
-    /*verilator no_inline_task*/
     axi_job_t job;
     job.do_write = do_write;
     job.write_address = write_address;
@@ -918,7 +917,6 @@ module ahe_tb;
 
   function automatic axi_job_t write_job(bit [15:0] address, bit [31:0] data, bit [1:0] expected,
                                          string what);
-    /*verilator no_inline_task*/
     axi_job_t job;
     job = access_job(1'b1, address, data, 4'hF, 0, 0, 1'b0, 16'd0, 0, -1);
     job.checked = 1'b1;
@@ -929,7 +927,6 @@ module ahe_tb;
 
   function automatic axi_job_t read_job(bit [15:0] address, bit [31:0] expected, bit [31:0] mask,
                                         bit [1:0] expected_response, string what);
-    /*verilator no_inline_task*/
     axi_job_t job;
     job = access_job(1'b0, 16'd0, 32'd0, 4'hF, 0, 0, 1'b1, address, 0, -1);
     job.checked = 1'b1;
