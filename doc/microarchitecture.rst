@@ -123,7 +123,7 @@ Warp state
    * - finishing
      - all threads ended
      - ``VRD`` or a forced defer decoded
-     - two cycles later at the earliest, once no return is owed to the warp or waits in staging
+     - in the next cycle at the earliest, once no return is owed to the warp or waits in staging
 
 Threads have no state of their own beyond the active mask of their warp, which is set at the start from the number of hits the warp received. An active thread ends with its warp, because every instruction runs on all active threads and a ``BEQ`` that would split them defers the whole warp.
 
@@ -140,7 +140,7 @@ Each lane pair has one write register that drives both context copies. In W1 it 
 #. the current drain word, when the sequencer has no write-back at W1 in any pair and the pair holds returned words;
 #. the next load word of the pair's hit buffer, when the buffer is complete or the fill has moved past the pair.
 
-Drain words are written by every pair in the same cycle, because the sequencer's write-back uses the port of every active pair at once. The hit buffer writes ``r0`` to ``r4`` in five cycles, both records in one word when both are present, with the lane mask selecting the present records.
+Drain words are written by every pair in the same cycle, because the sequencer's write-back uses the port of every active pair at once. The first word of the last pair read from staging is written straight from the staging output in the cycle it arrives, so the drain does not wait for that pair's buffer. The hit buffer writes ``r0`` to ``r4`` in five cycles, both records in one word when both are present, with the lane mask selecting the present records.
 
 Queues
 ------
@@ -152,12 +152,17 @@ Texel returns
 
 Each slot, warp and thread has a pending bit, set for the active threads when a fetch decodes, and a staged bit, set when its return has been written to staging. A fetch is squashed when its slot still holds a pending or staged bit. The return register checks the pending bit, writes the data into the even or odd staging macro at address ``{slot, warp, thread / 2}`` (``{warp, thread / 2}`` at 10 lanes), and moves the bit from pending to staged. A return whose tag has no pending bit is discarded and counted.
 
-The drain engine attaches to one slot and warp at a time, preferring groups whose returns are all in. Each lane pair is read from staging into its drain buffer as soon as its active threads have returned, so only the last pair waits for the last return. When no return of the group is pending and every pair is loaded, the drain writes ``RD`` and, with ``PAIR``, ``RD`` + 1 in free cycles, and clears the staged bits with the last write. A warp is owed texels while any of its pending or staged bits is set.
+The drain engine attaches to one slot and warp at a time, preferring groups whose returns are all in. Each lane pair is read from staging into its drain buffer as soon as its active threads have returned, so only the last pair waits for the last return. When no return of the group is pending and every pair is loaded or being loaded, the drain writes ``RD`` and, with ``PAIR``, ``RD`` + 1 in free cycles, and clears the staged bits with the last write. The next group attaches in the cycle of that last write, so its staging reads start at the next edge. A warp is owed texels while any of its pending or staged bits is set.
 
 Hit intake
 ----------
 
 One warp is open for filling at a time. When no fill is open, the lowest free warp is opened at the next edge, and a warp that is being freed in that cycle counts as free. Accepted hits pass through a record register to the load buffer of lane pair thread / 2. ``hit_ready`` is a register computed from the state after the edge: it is high when a fill will be open and the buffer of the next thread's pair holds no records of another warp. A closed warp starts in the cycle after the last load word of its records has entered the write register, so its first read comes three edges after that write.
+
+Throughput
+----------
+
+With the 24-cycle L1 of the full-load run and ``LANES`` = 10, a warp slot turns over in about 180 cycles. The fill and the load of the last lane pair take about 30 of them, the two fetch round trips about 46 each from issue to the last drain write, and the rest of the program about 58. The context write port of each pair is busy in about 90% of the cycles, with write-back first, then the drain, then the load. Giving the load of a closed warp precedence over the drain was found to delay the waiting warps more than it advances the starting ones, so the drain keeps its place.
 
 Microcode access
 ----------------
@@ -201,8 +206,16 @@ Every gate is an ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``, and 
      - the core domain
    * - lane pair (one each)
      - root
-     - an instruction for the pair, a valid control stage, a write, a record arriving or held, a drain word arriving or held
-     - lanes, control pipeline, buffers, write register
+     - an instruction for the pair, a valid control stage, a write, a record arriving, a complete load buffer, a drain word arriving or held
+     - valid bits, load state, drain lanes, and the bank gates below
+   * - pair stage banks R, E1, E2, E3, W1 (five per pair)
+     - lane pair
+     - an instruction entering the stage (for E3 and W1, one that writes a register)
+     - control fields of the stage, operands, partial products, product and result of both lanes
+   * - write register (one per pair)
+     - lane pair
+     - a write-back at W1, a drain word arriving or held, a complete load buffer
+     - address, data and lane mask of the context write
    * - context (one per pair)
      - root
      - a context read or write in the pair
@@ -215,6 +228,14 @@ Every gate is an ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``, and 
      - root
      - a fetch decode, queue activity, a return offered or registered, a drain attached or to attach
      - texel port, request queue
+   * - return register
+     - texel port
+     - a return accepted
+     - return data and tag
+   * - texel group (one per slot and warp)
+     - texel port
+     - a fetch decoded, a return or the last drain write of the group
+     - pending and staged bits, ``RD`` and ``PAIR`` of the group
    * - staging
      - root
      - a registered return or a staging read
@@ -223,10 +244,26 @@ Every gate is an ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``, and 
      - queue clock
      - a fill or direct write into the row
      - row entries and tag
+   * - link data (one per queue)
+     - queue clock
+     - an entry taken into the link register
+     - link data, tag and lane
    * - microcode bank (two)
      - root
      - a ready warp whose PC is in the bank, a microcode request for the bank
      - ``fakeram_256x64``
+   * - sequencer stage banks F, D, R, E1, E2
+     - root
+     - an issue, an instruction fetched, decoded or at R, a branch at E1
+     - warp and bank of the fetch, instruction register, execution control fields
+   * - warp program state (one per warp)
+     - root
+     - a start, a decode or a branch resolution of the warp
+     - PC, step count, active mask, texel slot
+   * - microcode access (two)
+     - root
+     - an access started, read data returned
+     - direction and bank of the access, read data
    * - record stage
      - root
      - a hit accepted for a running engine

@@ -1,7 +1,10 @@
 module ahe_lane
   import ahe_pkg::*;
 (
-  input logic clk,
+  input logic e1_clk,
+  input logic e2_clk,
+  input logic e3_clk,
+  input logic w1_clk,
 
   input logic [31:0] read_a,
   input logic [31:0] read_b,
@@ -23,7 +26,7 @@ module ahe_lane
   logic [31:0] a;
   logic [31:0] b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge e1_clk) begin
     a <= read_a;
     b <= r_use_imm ? r_imm : read_b;
   end
@@ -54,7 +57,7 @@ module ahe_lane
   logic [23:0] partial_high;
   logic [31:0] e2_value;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge e2_clk) begin
     partial_low <= a[7:0] * a[31:16];
     partial_high <= a[15:8] * a[31:16];
     e2_value <= alu;
@@ -72,13 +75,13 @@ module ahe_lane
   logic [31:0] product;
   logic [31:0] e3_value;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge e3_clk) begin
     product <= e2_mac ? {partial_high, 8'b0} + {8'b0, partial_low} : '0;
     e3_value <= e2_value;
   end
 
   // e3: accumulate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge w1_clk) begin
     result <= e3_value + product;
   end
 

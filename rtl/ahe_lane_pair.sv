@@ -117,32 +117,81 @@ module ahe_lane_pair
     end
   end
 
-  always_ff @(posedge pair_clk) begin
-    if (d_go & (|active)) begin
-      r_defer <= d_defer;
-      r_use_imm <= d_use_imm;
-      r_op <= d_op;
-      r_rd <= d_rd;
-      r_warp <= d_warp;
-      r_lanes <= active;
-      r_imm <= d_imm;
-    end
+  // stage banks, each clocked only when an instruction moves into it
+  logic r_clk;
+  logic e1_clk;
+  logic e2_clk;
+  logic e3_clk;
+  logic w1_clk;
+
+  ahe_clock_gate u_r_gate (
+    .clk(pair_clk),
+    .enable((d_go & (|active)) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(r_clk)
+  );
+
+  ahe_clock_gate u_e1_gate (
+    .clk(pair_clk),
+    .enable(r_valid | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(e1_clk)
+  );
+
+  ahe_clock_gate u_e2_gate (
+    .clk(pair_clk),
+    .enable(e1_valid | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(e2_clk)
+  );
+
+  ahe_clock_gate u_e3_gate (
+    .clk(pair_clk),
+    .enable(e2_writes | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(e3_clk)
+  );
+
+  ahe_clock_gate u_w1_gate (
+    .clk(pair_clk),
+    .enable(e3_writes | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(w1_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_defer <= d_defer;
+    r_use_imm <= d_use_imm;
+    r_op <= d_op;
+    r_rd <= d_rd;
+    r_warp <= d_warp;
+    r_lanes <= active;
+    r_imm <= d_imm;
   end
 
-  always_ff @(posedge pair_clk) begin
+  always_ff @(posedge e1_clk) begin
     e1_defer <= r_defer;
     e1_op <= r_op;
     e1_codes <= r_imm[3:0];
     e1_rd <= r_rd;
     e1_warp <= r_warp;
     e1_lanes <= r_lanes;
+  end
+
+  always_ff @(posedge e2_clk) begin
     e2_mac <= e1_op == OP_MAC;
     e2_rd <= e1_rd;
     e2_warp <= e1_warp;
     e2_lanes <= e1_lanes;
+  end
+
+  always_ff @(posedge e3_clk) begin
     e3_rd <= e2_rd;
     e3_warp <= e2_warp;
     e3_lanes <= e2_lanes;
+  end
+
+  always_ff @(posedge w1_clk) begin
     w1_rd <= e3_rd;
     w1_warp <= e3_warp;
     w1_lanes <= e3_lanes;
@@ -197,7 +246,10 @@ module ahe_lane_pair
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     ahe_lane u_lane (
-      .clk(pair_clk),
+      .e1_clk(e1_clk),
+      .e2_clk(e2_clk),
+      .e3_clk(e3_clk),
+      .w1_clk(w1_clk),
       .read_a(read_a[32*lane +: 32]),
       .read_b(read_b[32*lane +: 32]),
       .r_use_imm(r_use_imm),
@@ -273,10 +325,10 @@ module ahe_lane_pair
   always_ff @(posedge pair_clk) begin
     if (!rst_n)
       drain_lanes <= '0;
-    else if (stage_in)
-      drain_lanes <= stage_lanes;
     else if (drain_write & drain_last)
       drain_lanes <= '0;
+    else if (stage_in)
+      drain_lanes <= stage_lanes;
   end
 
   ahe_clock_gate u_stage_gate (
@@ -291,7 +343,21 @@ module ahe_lane_pair
     stage_word[1] <= stage_odd;
   end
 
-  assign drain_select = drain_write & (|drain_lanes);
+  // a word read from staging in this cycle is written straight through
+  logic [1:0] drain_mask;
+  logic [63:0] drain_data;
+
+  assign drain_mask = stage_in ? stage_lanes : drain_lanes;
+  assign drain_select = drain_write & (|drain_mask);
+
+  always_comb begin
+    if (stage_in)
+      drain_data = {stage_odd[31:0], stage_even[31:0]};
+    else if (drain_word)
+      drain_data = {stage_word[1][63:32], stage_word[0][63:32]};
+    else
+      drain_data = {stage_word[1][31:0], stage_word[0][31:0]};
+  end
 
   // write port: write-back, then texel drain, then hit load
   always_ff @(posedge pair_clk) begin
@@ -301,15 +367,28 @@ module ahe_lane_pair
       w_valid <= w1_writes | drain_select | load_write;
   end
 
-  always_ff @(posedge pair_clk) begin
+  // write register bank, opened for any source that may be selected
+  logic write_clk;
+  logic load_ready;
+
+  assign load_ready = load_busy & ~load_open;
+
+  ahe_clock_gate u_write_gate (
+    .clk(pair_clk),
+    .enable(w1_writes | (|drain_lanes) | stage_in | load_ready | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (w1_writes) begin
       w_addr <= {w1_warp, w1_rd};
       w_data <= {result[1], result[0]};
       w_lanes <= w1_lanes;
     end else if (drain_select) begin
       w_addr <= {drain_warp, drain_reg};
-      w_data <= drain_word ? {stage_word[1][63:32], stage_word[0][63:32]} : {stage_word[1][31:0], stage_word[0][31:0]};
-      w_lanes <= drain_lanes;
+      w_data <= drain_data;
+      w_lanes <= drain_mask;
     end else if (load_write) begin
       w_addr <= {load_warp, load_step};
       w_data <= {hit_register(record[1], load_step), hit_register(record[0], load_step)};
@@ -321,7 +400,7 @@ module ahe_lane_pair
   logic pair_enable;
 
   assign pair_enable = ~rst_n | (d_go & (|active)) | r_valid | e1_valid
-                     | e2_writes | e3_writes | w1_writes | w_valid | record_in | load_busy | stage_in
+                     | e2_writes | e3_writes | w1_writes | w_valid | record_in | load_ready | stage_in
                      | (|drain_lanes);
 
   ahe_clock_gate u_pair_gate (

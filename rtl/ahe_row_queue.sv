@@ -148,20 +148,32 @@ module ahe_row_queue #(
     assign row_data[row] = data;
   end
 
-  // link register
+  // link register, its data bank clocked only for an entry taken
+  logic link_clk;
+
+  ahe_clock_gate u_link_gate (
+    .clk(clk),
+    .enable(take | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(link_clk)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       out_valid <= 1'b0;
+    else if (~out_valid | out_ready)
+      out_valid <= row_full[drain_ptr];
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!rst_n) begin
       out_data <= '0;
       out_tag <= '0;
       out_lane <= '0;
-    end else if (~out_valid | out_ready) begin
-      out_valid <= row_full[drain_ptr];
-      if (row_full[drain_ptr]) begin
-        out_data <= drain_entry;
-        out_tag <= row_tag[drain_ptr];
-        out_lane <= drain_lane;
-      end
+    end else begin
+      out_data <= drain_entry;
+      out_tag <= row_tag[drain_ptr];
+      out_lane <= drain_lane;
     end
   end
 

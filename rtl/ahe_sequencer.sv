@@ -166,13 +166,31 @@ module ahe_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_start) begin
-      access_write <= ucode_write;
-      access_bank <= ucode_pc[8];
-    end
-    if (access_busy & ~access_write)
-      ucode_rdata <= bank_data[access_bank];
+  // access and read data banks
+  logic access_clk;
+  logic rdata_clk;
+
+  ahe_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(access_start | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  ahe_clock_gate u_rdata_gate (
+    .clk(clk),
+    .enable((access_busy & ~access_write) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= ucode_write;
+    access_bank <= ucode_pc[8];
+  end
+
+  always_ff @(posedge rdata_clk) begin
+    ucode_rdata <= bank_data[access_bank];
   end
 
   // f: instruction register
@@ -208,15 +226,32 @@ module ahe_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      f_warp <= pick;
-      f_bank <= fetch_pc[8];
-    end
-    if (f_valid) begin
-      d_warp <= f_warp;
-      instr <= fetched;
-    end
+  // fetch and decode banks
+  logic f_clk;
+  logic d_clk;
+
+  ahe_clock_gate u_f_gate (
+    .clk(clk),
+    .enable(issue | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(f_clk)
+  );
+
+  ahe_clock_gate u_d_gate (
+    .clk(clk),
+    .enable(f_valid | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(d_clk)
+  );
+
+  always_ff @(posedge f_clk) begin
+    f_warp <= pick;
+    f_bank <= fetch_pc[8];
+  end
+
+  always_ff @(posedge d_clk) begin
+    d_warp <= f_warp;
+    instr <= fetched;
   end
 
   // d: decode, defer checks and queue reservation
@@ -336,28 +371,54 @@ module ahe_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_go) begin
-      r_warp <= d_warp;
-      r_slot <= d_slot;
-      r_mask <= d_mask;
-      r_verdict_row <= verdict_row;
-      r_texel_row <= texel_row;
-      r_target <= instr.target;
-    end
-    if (r_valid) begin
-      e1_warp <= r_warp;
-      e1_slot <= r_slot;
-      e1_mask <= r_mask;
-      e1_verdict_row <= r_verdict_row;
-      e1_texel_row <= r_texel_row;
-      e1_target <= r_target;
-    end
-    if (e1_branch) begin
-      e2_warp <= e1_warp;
-      e2_mask <= e1_mask;
-      e2_target <= e1_target;
-    end
+  // execution banks
+  logic r_clk;
+  logic e1_clk;
+  logic e2_clk;
+
+  ahe_clock_gate u_r_gate (
+    .clk(clk),
+    .enable(d_go | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(r_clk)
+  );
+
+  ahe_clock_gate u_e1_gate (
+    .clk(clk),
+    .enable(r_valid | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(e1_clk)
+  );
+
+  ahe_clock_gate u_e2_gate (
+    .clk(clk),
+    .enable(e1_branch | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(e2_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_warp <= d_warp;
+    r_slot <= d_slot;
+    r_mask <= d_mask;
+    r_verdict_row <= verdict_row;
+    r_texel_row <= texel_row;
+    r_target <= instr.target;
+  end
+
+  always_ff @(posedge e1_clk) begin
+    e1_warp <= r_warp;
+    e1_slot <= r_slot;
+    e1_mask <= r_mask;
+    e1_verdict_row <= r_verdict_row;
+    e1_texel_row <= r_texel_row;
+    e1_target <= r_target;
+  end
+
+  always_ff @(posedge e2_clk) begin
+    e2_warp <= e1_warp;
+    e2_mask <= e1_mask;
+    e2_target <= e1_target;
   end
 
   assign verdict_fill = e1_verdict;
@@ -401,9 +462,9 @@ module ahe_sequencer
         hold_next = '0;
       else if (issued)
         hold_next = 3'd7;
-      // a finished warp is freed two cycles later, so that write-back of its earlier instructions lands before a new warp loads the slot
+      // a finished warp is freed at the next edge. Its last write-back reaches W1 within four cycles of the verdict's issue, ahead of any load word of the next warp.
       else if (decoded & is_verdict)
-        hold_next = 3'd2;
+        hold_next = '0;
       else if (fetched_here)
         hold_next = f_hold;
       else if (hold[warp] != '0)
@@ -433,7 +494,17 @@ module ahe_sequencer
       end
     end
 
-    always_ff @(posedge clk) begin
+    // program state bank of the warp
+    logic state_clk;
+
+    ahe_clock_gate u_state_gate (
+      .clk(clk),
+      .enable(started | decoded | resolved | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
       if (started) begin
         pc[warp] <= entry_pc;
         remaining[warp] <= step_limit;

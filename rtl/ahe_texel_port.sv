@@ -124,11 +124,18 @@ module ahe_texel_port
       rsp_valid <= tex_rsp_valid & tex_rsp_ready;
   end
 
-  always_ff @(posedge port_clk) begin
-    if (tex_rsp_valid & tex_rsp_ready) begin
-      rsp_data <= tex_rsp_data;
-      rsp_tag <= tex_rsp_tag;
-    end
+  logic rsp_clk;
+
+  ahe_clock_gate u_rsp_gate (
+    .clk(port_clk),
+    .enable((tex_rsp_valid & tex_rsp_ready) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_data <= tex_rsp_data;
+    rsp_tag <= tex_rsp_tag;
   end
 
   // pending and staged returns per slot, warp and thread
@@ -158,6 +165,8 @@ module ahe_texel_port
   logic [3:0] last_group;
   logic [3:0] next_group;
   logic [GROUPS-1:0] returning;
+  logic [GROUPS-1:0] waiting;
+  logic finishing;
   logic attach;
   logic [PAIRS-1:0] pair_loaded;
   logic [PAIRS-1:0] pair_ready;
@@ -173,16 +182,19 @@ module ahe_texel_port
   always_comb begin
     next_group = last_group;
     for (int offset = GROUPS; offset >= 1; offset--) begin
-      if (returning[4'(last_group + 4'(offset))])
+      if (waiting[4'(last_group + 4'(offset))])
         next_group = 4'(last_group + 4'(offset));
     end
     for (int offset = GROUPS; offset >= 1; offset--) begin
-      if (complete[4'(last_group + 4'(offset))])
+      if (complete[4'(last_group + 4'(offset))] & waiting[4'(last_group + 4'(offset))])
         next_group = 4'(last_group + 4'(offset));
     end
   end
 
-  assign attach = ~drain_active & (|returning);
+  // the next group attaches in the cycle of the last drain write, so its staging reads follow without a gap
+  assign finishing = drain_write & drain_last;
+  assign waiting = returning & ~(drain_active ? (GROUPS'(1) << drain_group) : '0);
+  assign attach = (~drain_active | finishing) & (|waiting);
   assign group_pending = pending[drain_group];
   assign group_staged = staged[drain_group];
 
@@ -200,7 +212,8 @@ module ahe_texel_port
 
   // each pair is read from staging as soon as its threads have returned, so only the last pair waits for the last return
   assign read_issue = drain_active & (|pair_ready);
-  assign loaded = drain_active & (group_pending == '0) & ~(|pair_ready) & ~read_valid;
+  // the last pair read can be drained in the cycle its word arrives, because the pair takes it straight from staging
+  assign loaded = drain_active & (group_pending == '0) & ~(|pair_ready);
   assign drain_write = loaded & ~w1_writes;
   assign drain_last = ~group_pair[drain_group] | drain_word;
   assign drain_warp = drain_group[2:0];
@@ -216,7 +229,7 @@ module ahe_texel_port
       if (attach) begin
         drain_active <= 1'b1;
         last_group <= next_group;
-      end else if (drain_write & drain_last) begin
+      end else if (finishing) begin
         drain_active <= 1'b0;
       end
     end
@@ -246,13 +259,22 @@ module ahe_texel_port
 
     assign issued = issue & (issue_group == 4'(group));
     assign returned = rsp_match & (rsp_group == 4'(group));
-    assign drained = drain_write & drain_last & (drain_group == 4'(group));
+    assign drained = finishing & (drain_group == 4'(group));
     assign complete[group] = (|staged[group]) & ~(|pending[group]);
     assign returning[group] = |staged[group];
     assign slot_busy[group] = (|staged[group]) | (|pending[group]);
     assign owed_after[group] = slot_busy[group] & ~drained;
 
-    always_ff @(posedge port_clk) begin
+    logic group_clk;
+
+    ahe_clock_gate u_group_gate (
+      .clk(port_clk),
+      .enable(issued | returned | drained | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         pending[group] <= '0;
         staged[group] <= '0;
@@ -268,7 +290,7 @@ module ahe_texel_port
       end
     end
 
-    always_ff @(posedge port_clk) begin
+    always_ff @(posedge group_clk) begin
       if (issued) begin
         group_rd[group] <= issue_rd;
         group_pair[group] <= issue_pair;
