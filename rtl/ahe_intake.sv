@@ -55,7 +55,7 @@ module ahe_intake
   logic [3:0] fill_thread;
   logic [6:0] fill_timer;
   logic [WARPS-1:0] loading;
-  logic [3:0] load_count [WARPS];
+  logic [WARPS-1:0][3:0] load_count;
   logic [WARPS-1:0] free;
   logic [2:0] free_warp;
   logic close;

@@ -242,7 +242,7 @@ module ahe_lane_pair
   );
 
   // lanes
-  logic [31:0] result [2];
+  logic [1:0][31:0] result;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     ahe_lane u_lane (
@@ -268,7 +268,7 @@ module ahe_lane_pair
   // hit load buffer, threads 2p and 2p+1 of one warp
   logic [1:0] record_valid;
   logic [2:0] load_step;
-  logic [HIT_BITS-1:0] record [2];
+  logic [1:0][HIT_BITS-1:0] record;
 
   assign load_busy = |record_valid;
   assign load_open = record_in | (fill_open & (fill_warp == load_warp) & (fill_pair == 3'(PAIR)));
@@ -319,7 +319,7 @@ module ahe_lane_pair
   endfunction
 
   // texel drain buffer
-  logic [63:0] stage_word [2];
+  logic [1:0][63:0] stage_word;
   logic stage_clk;
 
   always_ff @(posedge pair_clk) begin

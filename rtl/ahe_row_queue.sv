@@ -37,9 +37,9 @@ module ahe_row_queue #(
   logic [RB-1:0] drain_ptr;
   logic [RB:0] count;
   logic [ROWS-1:0] row_full;
-  logic [LANES-1:0] row_mask [ROWS];
-  logic [TAG-1:0] row_tag [ROWS];
-  logic [LANES*WIDTH-1:0] row_data [ROWS];
+  logic [ROWS-1:0][LANES-1:0] row_mask;
+  logic [ROWS-1:0][TAG-1:0] row_tag;
+  logic [ROWS-1:0][LANES*WIDTH-1:0] row_data;
 
   function automatic logic [RB-1:0] next_row(input logic [RB-1:0] row);
     next_row = (row == RB'(ROWS - 1)) ? '0 : row + 1'b1;

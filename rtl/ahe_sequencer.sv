@@ -80,10 +80,10 @@ module ahe_sequencer
   logic [WARPS-1:0] waiting;
   logic [WARPS-1:0] defer_pending;
   logic [WARPS-1:0] slot;
-  logic [2:0] hold [WARPS];
-  logic [PC_BITS-1:0] pc [WARPS];
-  logic [7:0] remaining [WARPS];
-  logic [LANES-1:0] mask [WARPS];
+  logic [WARPS-1:0][2:0] hold;
+  logic [WARPS-1:0][PC_BITS-1:0] pc;
+  logic [WARPS-1:0][7:0] remaining;
+  logic [WARPS-1:0][LANES-1:0] mask;
 
   // s: round-robin pick of a ready warp
   logic [2:0] round_robin;
@@ -117,7 +117,7 @@ module ahe_sequencer
   logic [1:0] bank_select;
   logic [1:0] bank_clk;
   logic [1:0] bank_ready;
-  logic [63:0] bank_data [2];
+  logic [1:0][63:0] bank_data;
   logic [7:0] ucode_addr;
 
   assign access_start = ucode_req & ~ucode_ack & ~access_busy & ctl_rst_n & rst_n & ~issue;

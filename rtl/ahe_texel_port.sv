@@ -139,10 +139,10 @@ module ahe_texel_port
   end
 
   // pending and staged returns per slot, warp and thread
-  logic [LANES-1:0] pending [GROUPS];
-  logic [LANES-1:0] staged [GROUPS];
-  logic [2:0] group_rd [GROUPS];
-  logic group_pair [GROUPS];
+  logic [GROUPS-1:0][LANES-1:0] pending;
+  logic [GROUPS-1:0][LANES-1:0] staged;
+  logic [GROUPS-1:0][2:0] group_rd;
+  logic [GROUPS-1:0] group_pair;
   logic [3:0] issue_group;
   logic [3:0] rsp_group;
   logic [3:0] rsp_thread;
