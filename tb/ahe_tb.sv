@@ -1223,6 +1223,10 @@ module ahe_tb;
              window_start, window_end);
     $display("FIGURE cycles_per_hit %.3f", cycles_per_hit);
     $display("FIGURE lanes %0d", lanes);
+
+    // one hit every 3 cycles at 8 lanes, scaled by the lane count
+    check(cycles_per_hit * real'(lanes) / 8.0 <= 3.0,
+          $sformatf("full load sustains %.3f cycles a hit, more than 3.0 x 8 / %0d", cycles_per_hit, lanes));
     $display("FIGURE window_start_ns %.3f", (real'(window_start) + 0.5) * period_ns);
     $display("FIGURE window_end_ns %.3f", (real'(window_end) + 0.5) * period_ns);
   endtask
@@ -1926,27 +1930,31 @@ module ahe_tb;
     set_entry_pc(64);
     set_enable(1'b1);
 
+    // every warp in turn, since a warp that owes returns is not reused
     phase("verdicts before a late texel return");
-    l1_latency = 400;
-    requests_before = total_requests;
-    send_warp(lanes, "warp with late returns");
-    waited = 0;
-    while (total_requests < requests_before + lanes && waited < 300) begin
-      @(posedge core_clk);
-      waited++;
+    l1_latency = 1200;
+    for (int round = 0; round < WARPS; round++) begin
+      requests_before = total_requests;
+      send_warp(lanes, "warp with late returns");
+      waited = 0;
+      while (total_requests < requests_before + lanes && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      waited = 0;
+      while (pending_hits.size() > 0 && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(pending_hits.size() == 0, "verdicts come before the late returns");
+      check(l1_owed.size() == lanes * (round + 1),
+            $sformatf("%0d returns owed after the verdicts, expected %0d", l1_owed.size(),
+                      lanes * (round + 1)));
     end
     l1_latency = 24;
-    waited = 0;
-    while (pending_hits.size() > 0 && waited < 300) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    check(pending_hits.size() == 0, "verdicts come before the late returns");
-    check(l1_owed.size() == lanes, $sformatf("%0d returns owed after the verdicts, expected %0d",
-                                             l1_owed.size(), lanes));
     foreach (l1_owed[i]) blocked_warps[l1_owed[i].tag[6:4]] = 1'b1;
     blocked_count = $countones(blocked_warps);
-    check(blocked_count == 1, $sformatf("the late returns belong to %0d warps", blocked_count));
+    check(blocked_count == WARPS, $sformatf("the late returns belong to %0d warps", blocked_count));
     set_entry_pc(0);
     phase("every warp wanted while one still owes returns");
     stream_hits = WARPS * lanes;
