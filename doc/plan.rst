@@ -54,7 +54,7 @@ Data flows from west to east. Hit records enter on the west edge and are loaded 
      - 
      - 4,000
 
-The planned cells add up to 50,000 at ``LANES`` = 8, with 27,000 in the lanes. ``LANES`` may be 6, 8 or 10. It is set to the allowed value whose placed cell count comes nearest 50,000, from the counts of the first synthesis and placement recorded in the run records.
+The planned cells add up to 50,000 at ``LANES`` = 8, with 27,000 in the lanes. ``LANES`` may be 6, 8 or 10, and is set to the allowed value whose placed cell count comes nearest 50,000. The trial netlist placed at 34,265 cells at 8 lanes, with lanes of about 1,630 cells instead of the 3,375 planned, so ``LANES`` is 10, with 14 macros (the lane count record in ``runs/``).
 
 Memories
 --------
@@ -199,13 +199,13 @@ The planned workload is a 16-instruction alpha test. It fetches the primitive's 
 
 The program makes W = 13 register writes and drains D = 3 returned words a thread, and sends two requests a hit.
 
-The target of one hit every 3 cycles at 8 lanes gives each warp of eight hits 24 cycles, and each warp slot must turn over in 8 x 24 = 192 cycles. The budget for each shared resource follows.
+The goal of one hit every 3 cycles at 8 lanes scales with the lane count, so at 10 lanes it is one hit every 2.4 cycles. Either way each warp has 24 cycles, and each warp slot must turn over in 8 x 24 = 192 cycles. The budget for each shared resource at 10 lanes follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Load per warp of 8 hits
+     - Load per warp of 10 hits
      - Available
    * - issue slots
      - 16 instructions
@@ -214,13 +214,13 @@ The target of one hit every 3 cycles at 8 lanes gives each warp of eight hits 24
      - W + 5 + D = 13 + 5 + 3 = 21 writes
      - 24 cycles
    * - texel request and return links
-     - 16 transfers each
+     - 20 transfers each
      - 24 cycles
    * - verdict link
-     - 8 transfers
+     - 10 transfers
      - 24 cycles
 
-The turnover of a warp slot is the fill time, the load of the last record, and the run of the program. With the texture L1 answering 24 cycles after it accepts a request, a fetch's round trip is about 38 cycles: 8 cycles from issue to the link, 24 in the L1, and 6 for staging, the drain buffer and two context writes. The program's run is then about 3 + 7 + 38 (first fetch) + 29 (PC 3 to 10) + 38 (second fetch) + 21 (PC 12 to 14) + 8 (the verdict reaches its queue) = 144 cycles. With 24 cycles of fill and 6 of load the slot turns over in about 174 cycles, 18 cycles inside the 192 available, which covers lost issue cycles when several warps are ready at once and writes that wait for a free port cycle. The full-load run of the testbench measures the result as ``cycles_per_hit``.
+The turnover of a warp slot is the fill time, the load of the last record, and the run of the program. With the texture L1 answering 24 cycles after it accepts a request, a fetch's round trip is about 38 cycles: 8 cycles from issue to the link, 24 in the L1, and 6 for staging, the drain buffer and two context writes. The program's run is then about 3 + 7 + 38 (first fetch) + 29 (PC 3 to 10) + 38 (second fetch) + 21 (PC 12 to 14) + 8 (the verdict reaches its queue) = 144 cycles. With 24 cycles of fill and 6 of load the slot turns over in about 174 cycles, 18 cycles inside the 192 available, which covers lost issue cycles when several warps are ready at once and writes that wait for a free port cycle. The full-load run of the testbench measures the result as ``cycles_per_hit``. Its trace shows a turnover of 179.7 cycles at 10 lanes, of which 18 go to loading the last lane pair, because the context write ports are about 90% busy.
 
 Clocks, resets and modes
 ------------------------

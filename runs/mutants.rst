@@ -1,0 +1,54 @@
+Mutants and coverage at 10 lanes
+================================
+
+The sign-off run's mutant check draws 30 mutants over all modules and 20 more in control logic. The first 10-lane run caught enough over all modules but only 12 of the 20 control mutants (60%, the bar is 70%).
+
+Two causes were found. First, the per-warp state in the sequencer and the per-group state in the texel port were unpacked register arrays, which were read as memories. The proofs that replace a mutant with no effect on any output cannot model memories, so no survivor was tried. Packing the arrays let the proofs run, and three control mutants were then shown to have no effect. Second, the bench printed the full-load throughput without judging it, and tried the late-return case on one warp only. Mutants that forced a seven-cycle hold on every instruction, or held one warp waiting for texels, changed only the timing. The full-load run now fails above 3.0 cycles a hit scaled to 8 lanes, and the late-return case runs once on each of the eight warps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+   * - first 10-lane RTL
+     - 26 of 29 (89.7%)
+     - 12 of 20 (60%)
+   * - packed arrays
+     - 27 of 29
+     - 12 of 20, 3 proved equivalent and redrawn
+   * - throughput and late-return checks
+     - 29 of 30 (96.7%)
+     - 14 of 20 (70%)
+
+Line and branch coverage passed at the first run and still passes.
+
+Survivors
+---------
+
+These survivors of the last run are known weaknesses of the bench. None of them changes a verdict, a request or a register value that the bench can see, and the reason is given for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Why the bench misses it
+   * - ``verdict_count`` bit 27 stuck at 0, bit 31 of its increment stuck at 0
+     - the counter is wrong after 2\ :sup:`27` verdicts
+     - no run is that long
+   * - drain group selection ignores whether a group is still waiting
+     - the drain may pick groups in another order
+     - the order of drain writes is free, and the bench sees only the results
+   * - a forced defer counts against the step limit
+     - the step count of a warp that is ending anyway
+     - the warp ends on that instruction, so the count is never read again
+   * - ``r_writes`` in the sequencer loses its reset
+     - a write-back in flight at a core reset can still reach the context store in the cycle after
+     - the write goes to a warp that the next load overwrites, or to ``r5`` to ``r7``, which programs write before they read
+   * - the microcode bank select ignores PC[8]
+     - both microcode macros are read on every fetch
+     - only power changes, and the bench cannot look inside the engine; the idle select check sees no fetch in the idle run
+   * - a lane pair's clock gate is not held open in reset
+     - the pair's pipeline registers keep their state through a core reset
+     - every such register is written before it is read after the reset
