@@ -16,3 +16,13 @@ SIM_RUN = $(SIM_EXE) sim --threads 4 --seed 1 -f $(1) --top $(2) $(3)
 
 # the same on a gate-level netlist, with cell timing off
 SIM_NETLIST_RUN = $(SIM_EXE) sim --threads 4 --seed 1 -nospecify -f $(1) --top $(2) $(3)
+
+# clock tree options of the tree builder
+# -max_skew bounds the skew between registers, tree and routing reserve
+# together, which it would otherwise spend on setup.
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -max_sink_slew 80 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 25
+
+# readiness of a global route for detailed routing, from the router's log
+ROUTE_READY_SCRIPT = tools/route_ready.py
+ROUTE_READY = python3 -B $(ROUTE_READY_SCRIPT)
