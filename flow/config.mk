@@ -41,3 +41,16 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree
+# The flow SDC is read again after the tree under a name of its own, since the
+# make flow unsets SDC_FILE by then.
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/ahe_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export SKIP_INCREMENTAL_REPAIR = 0

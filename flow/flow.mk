@@ -1,4 +1,4 @@
-FLOW_BUILD = build/flow
+FLOW_BUILD ?= build/flow
 FLOW_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ahe/base
 FLOW_LOGS = $(FLOW_BUILD)/logs
@@ -34,11 +34,15 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQ
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' CTS_ARGS='$(CTS_ARGS)'
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/columns.tcl flow/outline.tcl flow/pins.tcl flow/scan_cells.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/load_setup.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
+GROUTE_SCRIPTS =
+ROUTE_SCRIPTS = $(ROUTE_READY_SCRIPT)
+ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -49,7 +53,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
+.PHONY: synth floorplan place cts groute route eco final gds views ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
 FORCE:
 
 # synthesis
@@ -93,6 +97,138 @@ $(FLOW_BUILD)/ahe_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/ahe_floorpl
 	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/place_def.log 2>&1
 
 place: $(FLOW_BUILD)/ahe_place.odb
+
+# clock tree, then timing repair against the built tree
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/place.stamp $(CTS_SCRIPTS),$(CTS_ARGS))
+
+$(FLOW_BUILD)/ahe_cts.odb: $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/ahe_place.odb
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_MAKE) do-cts > $(FLOW_LOGS)/cts.log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/cts.log; exit 1; }
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+	cp $(FLOW_RESULTS)/4_cts.sdc $(@:.odb=.sdc)
+	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/cts_def.log 2>&1
+
+cts: $(FLOW_BUILD)/ahe_cts.odb
+
+# global route with repair on its parasitics
+$(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/cts.stamp FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/cts.stamp $(GROUTE_SCRIPTS),)
+
+$(FLOW_BUILD)/ahe_groute.odb: $(FLOW_BUILD)/groute.stamp $(FLOW_BUILD)/ahe_cts.odb
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_MAKE) do-5_1_grt > $(FLOW_LOGS)/groute.log 2>&1 \
+	  || { grep -E 'GRT-|ERROR' $(FLOW_LOGS)/groute.log | tail -20; exit 1; }
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(@:.odb=.sdc)
+	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/groute_def.log 2>&1
+
+groute: $(FLOW_BUILD)/ahe_groute.odb
+
+# detailed route, antenna repair and filler cells
+# Detailed routing starts only from a global route without overflow whose
+# setup slack is within ROUTE_SLACK_LIMIT_PS of met.
+ROUTE_SLACK_LIMIT_PS = -20
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/groute.stamp FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/groute.stamp $(ROUTE_SCRIPTS),$(ROUTE_SLACK_LIMIT_PS))
+
+$(FLOW_BUILD)/ahe_route.odb: $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/ahe_groute.odb
+	@mkdir -p $(FLOW_LOGS)
+	$(ROUTE_READY) $(FLOW_LOGS)/groute.log $(FLOW_WORK)/logs/asap7/ahe/base/5_1_grt.json $(ROUTE_SLACK_LIMIT_PS)
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_LOGS)/route.log 2>&1 \
+	  || { grep -E 'DRT-|ERROR' $(FLOW_LOGS)/route.log | tail -20; exit 1; }
+	cp $(FLOW_RESULTS)/5_route.odb $@
+	cp $(FLOW_RESULTS)/5_route.sdc $(@:.odb=.sdc)
+	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/route_def.log 2>&1
+
+route: $(FLOW_BUILD)/ahe_route.odb
+
+# engineering changes on the routed database
+FILL_CELLS = $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/route.stamp $(ECO_SCRIPTS),)
+
+# The ECO judges the routed layout on the open extractor's parasitics, since
+# the router's own extraction read the clock trees about half again as slow as
+# sign-off does.
+EXTRACT_CMD = openroad -no_splash -exit -threads $(FLOW_THREADS)
+
+$(FLOW_BUILD)/ahe_eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/ahe_route.odb
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_DEF=$(FLOW_BUILD)/ahe_route.def FLOW_SPEF=$(FLOW_BUILD)/ahe_route.spef PLATFORM_DIR=$(PLATFORM_HOME) \
+	  $(EXTRACT_CMD) flow/extract.tcl > $(FLOW_LOGS)/extract_route.log 2>&1 || { tail -5 $(FLOW_LOGS)/extract_route.log; exit 1; }
+	FLOW_SPEF=$(FLOW_BUILD)/ahe_route.spef FLOW_DB=$(FLOW_BUILD)/ahe_route.odb FLOW_SDC=$(FLOW_BUILD)/ahe_route.sdc FLOW_OUT=$@ FLOW_DIR=$(CURDIR)/flow \
+	  PLATFORM_DIR=$(PLATFORM_HOME) SLOW_LIB_FILES='$(CI_SLOW_LIB_FILES)' FAST_LIB_FILES='$(CI_FAST_LIB_FILES)' \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS='$(FILL_CELLS)' $(LAYOUT_CMD) -threads $(FLOW_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 \
+	  || { grep -E 'ERROR|^eco' $(FLOW_LOGS)/eco.log | tail -20; exit 1; }
+	grep '^eco' $(FLOW_LOGS)/eco.log
+	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/eco_def.log 2>&1
+
+eco: $(FLOW_BUILD)/ahe_eco.odb
+
+# final report, layout views and the merged GDS
+# The make flow finishes from its routed database, which the ECO replaces.
+FINAL = $(FLOW_BUILD)/final
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/eco.stamp,)
+
+$(FINAL)/ahe.def: $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/ahe_eco.odb
+	@mkdir -p $(FLOW_LOGS) $(FINAL)
+	cp $(FLOW_BUILD)/ahe_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish > $(FLOW_LOGS)/final.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/final.log; exit 1; }
+	$(FLOW_MAKE) do-gds > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.odb $(FINAL)/ahe.odb
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL)/ahe.v
+	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL)/ahe.sdc
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL)/ahe.gds
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(FINAL)/ahe.gds: $(FINAL)/ahe.def
+
+final: $(FINAL)/ahe.def
+
+gds: $(FINAL)/ahe.gds
+
+# macro views for sign-off
+# The kit's macro views carry a placeholder clock-pin energy. Sign-off adds the
+# specified macro power instead, so it reads copies without internal power.
+SIGNOFF_MACRO_VIEWS = $(FLOW_BUILD)/macro_views
+SIGNOFF_MACRO_FILES = $(SIGNOFF_MACRO_VIEWS)/fakeram_256x64.lib $(SIGNOFF_MACRO_VIEWS)/fakeregfile_64x64.lib
+
+$(SIGNOFF_MACRO_VIEWS)/%.lib: $(LIBERTY_DIR)/%.lib scripts/macro_power_view.py
+	@mkdir -p $(dir $@)
+	python3 -B scripts/macro_power_view.py $< $@
+
+.PHONY: macro-views
+macro-views: $(SIGNOFF_MACRO_FILES)
+
+gds final: macro-views
+
+# hand-off views: abstract, netlist, and per corner the timing model and the
+# parasitics, each corner in a session of its own, and the constraints per mode
+VIEWS = $(FLOW_BUILD)/views
+VIEW_ENV = VIEW_DB=$(FINAL)/ahe.odb VIEW_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_HOME)
+VIEW_SCRIPTS = flow/view_shared.tcl flow/view_corner.tcl flow/view_mode.tcl constraints/ahe_views.sdc
+
+$(VIEWS)/ahe.lef: $(FINAL)/ahe.def $(VIEW_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(VIEWS) $(FLOW_LOGS)
+	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' $(LAYOUT_CMD) flow/view_shared.tcl > $(FLOW_LOGS)/view_shared.log 2>&1 \
+	  || { tail -10 $(FLOW_LOGS)/view_shared.log; exit 1; }
+	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' VIEW_CORNER=slow VIEW_SDC=constraints/ahe_views.sdc \
+	  $(LAYOUT_CMD) flow/view_corner.tcl > $(FLOW_LOGS)/view_slow.log 2>&1 || { tail -10 $(FLOW_LOGS)/view_slow.log; exit 1; }
+	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_FAST_LIB_FILES)' VIEW_CORNER=fast VIEW_SDC=constraints/ahe_views.sdc \
+	  $(LAYOUT_CMD) flow/view_corner.tcl > $(FLOW_LOGS)/view_fast.log 2>&1 || { tail -10 $(FLOW_LOGS)/view_fast.log; exit 1; }
+	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' VIEW_MODE=func VIEW_SDC=constraints/ahe_func.sdc \
+	  $(LAYOUT_CMD) flow/view_mode.tcl > $(FLOW_LOGS)/view_func.log 2>&1 || { tail -10 $(FLOW_LOGS)/view_func.log; exit 1; }
+	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' VIEW_MODE=shift VIEW_SDC=constraints/ahe_shift.sdc \
+	  $(LAYOUT_CMD) flow/view_mode.tcl > $(FLOW_LOGS)/view_shift.log 2>&1 || { tail -10 $(FLOW_LOGS)/view_shift.log; exit 1; }
+	cp $(FINAL)/ahe.gds $(VIEWS)/ahe.gds
+	ls $(VIEWS)
+
+views: $(VIEWS)/ahe.lef
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -8,11 +8,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bumps stand on a 48 um grid whose first bump is 24 um from the die's south-west
 # corner in both directions, VDD where the column and row numbers add up to an
 # even number and VSS elsewhere. Every bump line gets a VDD and a VSS strap side
-# by side on M8 and M9, so each bump lands on a strap of its own net.
+# by side on M8 and M9, so each bump lands on a strap of its own net. The gap
+# is the 1.0 um that the technology asks between straps this wide.
 set bump_pitch 48.0
 set bump_origin 24.0
 set strap_width 1.6
-set strap_gap 0.8
+set strap_gap 1.0
 set pair_pitch 12.0
 
 set block [ord::get_db_block]

@@ -106,7 +106,15 @@ foreach inst $macros {
   lappend boxes $name $box
 }
 pass "[llength $macros] macros checked"
-if {[llength $macros] != 12} { fail "[llength $macros] macros, not 12" }
+# two microcode banks, two staging macros and a context pair for each lane pair
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_pair\\?\[(\d+)\\?\]} [$inst getName] -> pair]} {
+    dict set pairs $pair 1
+  }
+}
+set expected_macros [expr {4 + 2 * [dict size $pairs]}]
+if {[llength $macros] != $expected_macros} { fail "[llength $macros] macros, not $expected_macros" }
 
 # pin sides
 set sides {

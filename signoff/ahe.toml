@@ -2,10 +2,15 @@ include = "signoff/ahe.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# the layout flow's build folder; -D flow=FOLDER judges another run
+[vars]
+flow = "build/flow"
+
+# synthesized netlist before scan, and the final layout
 [files]
-synth = "build/flow/synth/ahe.v"
-def = "build/flow/final/ahe.def"
-gds = "build/flow/final/ahe.gds"
+synth = "$flow/synth/ahe.v"
+def = "$flow/final/ahe.def"
+gds = "$flow/final/ahe.gds"
 
 [[mode]]
 name = "func"
@@ -15,13 +20,17 @@ sdc = ["constraints/ahe_func.sdc"]
 name = "shift"
 sdc = ["constraints/ahe_shift.sdc"]
 
+# The kit's macro views carry placeholder internal power. These copies, made by
+# make macro-views, keep its timing and leave power to macro_mw.
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+lib = { slow = "$flow/macro_views/fakeram_256x64.lib", typical = "$flow/macro_views/fakeram_256x64.lib", fast = "$flow/macro_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lib = { slow = "$flow/macro_views/fakeregfile_64x64.lib", typical = "$flow/macro_views/fakeregfile_64x64.lib", fast = "$flow/macro_views/fakeregfile_64x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -29,5 +38,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
 
+# outputs and inputs that the interface fixes
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb"]
+reason = "every register is written whole, so the write strobes are accepted and ignored"
+
 [power]
 workload = "test=full_load"
+# Each bump of the 48 um grid (first at 24, 24 um, VDD where column and row
+# add up to an even number) feeds the M9 strap of its net beside the bump line,
+# taken at five points over the 16 um pad. The points follow the die of the
+# 10-lane floorplan, 178.2 x 112.2 um.
+sources.VDD = [["M9", 25.3, 16.0], ["M9", 25.3, 20.0], ["M9", 25.3, 24.0], ["M9", 25.3, 28.0], ["M9", 25.3, 32.0],
+               ["M9", 121.3, 16.0], ["M9", 121.3, 20.0], ["M9", 121.3, 24.0], ["M9", 121.3, 28.0], ["M9", 121.3, 32.0],
+               ["M9", 73.3, 64.0], ["M9", 73.3, 68.0], ["M9", 73.3, 72.0], ["M9", 73.3, 76.0], ["M9", 73.3, 80.0],
+               ["M9", 169.3, 64.0], ["M9", 169.3, 68.0], ["M9", 169.3, 72.0], ["M9", 169.3, 76.0], ["M9", 169.3, 80.0]]
+sources.VSS = [["M9", 70.7, 16.0], ["M9", 70.7, 20.0], ["M9", 70.7, 24.0], ["M9", 70.7, 28.0], ["M9", 70.7, 32.0],
+               ["M9", 166.7, 16.0], ["M9", 166.7, 20.0], ["M9", 166.7, 24.0], ["M9", 166.7, 28.0], ["M9", 166.7, 32.0],
+               ["M9", 22.7, 64.0], ["M9", 22.7, 68.0], ["M9", 22.7, 72.0], ["M9", 22.7, 76.0], ["M9", 22.7, 80.0],
+               ["M9", 118.7, 64.0], ["M9", 118.7, 68.0], ["M9", 118.7, 72.0], ["M9", 118.7, 76.0], ["M9", 118.7, 80.0]]
