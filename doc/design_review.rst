@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work began, in read
      - Write-back uses every lane pair's write port in the same cycle. With one load buffer the intake loads one pair at a time, and a program with 12 writes reaches 4.0 cycles a hit.
      - high
      - A two-record load buffer in each lane pair, so all pairs load in the same free cycle. W + 5 + D writes fit in 24 cycles.
-     - ``full_load`` throughput figure
+     - ``full_load``, which fails above the specified rate
    * - R2
      - Two hits with equal barycentrics on different primitives must sample different texels, but no input carries texture coordinates.
      - high
@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before design work began, in read
      - A fetch without ``WAIT`` followed by an early verdict frees the warp while its return is owed, and the late return lands in the next hit's thread.
      - high
      - A warp is not freed until every return owed to it is written or discarded, and a fetch whose slot is still busy is issued again.
-     - ``defers`` (late return after an early verdict)
+     - ``hazards`` (late returns after early verdicts, on every warp)
    * - S2
      - No rule starts a partly filled warp, so the last hits of traversal can wait forever, and the clock gate and microcode lock ignore held hits.
      - high
@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before design work began, in read
      - A disabled engine's defers take every freed verdict queue entry, so a resident warp's verdict never finds room.
      - high
      - A defer of a disabled engine enters the verdict queue only while the queue is empty.
-     - ``defers`` (disabled engine with a waiting warp and the verdict link held)
+     - ``hazards`` (disabled engine with a waiting warp and the verdict link held)
    * - S4
      - Staging feeds one lane pair a cycle, so the drain needs 12 free cycles a warp at 8 lanes and the write budget fails.
      - high
@@ -106,4 +106,4 @@ The plan was reviewed against the requirements before design work began, in read
      - A program can overwrite the register that holds the ray ID, so a later defer goes to the wrong ray.
      - high
      - ``r0`` is read only, and an instruction that names it as a destination is unsupported and ends in defer.
-     - ``defers`` (``r0`` as destination, step limit)
+     - ``programs`` (``r0`` as destination, step limit)
