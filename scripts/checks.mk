@@ -7,6 +7,7 @@ CHECK_LEFS = $(wildcard $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef) \
   $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)
 
 # layouts and netlists under check
+CHECK_FLOORPLAN_DEF ?= build/flow/ahe_floorplan.def
 CHECK_PLACED_DEF ?= build/flow/ahe_place.def
 CHECK_CTS_DEF ?= build/flow/ahe_route.def
 CHECK_ROUTED_DEF ?= build/flow/ahe_route.def
@@ -52,7 +53,7 @@ $(CHECK_BUILD)/netlist/routed.v: $(CHECK_ROUTED_DEF) scripts/check_write_netlist
 
 # layout checks
 check-outline:
-	@set -o pipefail; $(CHECK_ENV) CHECK_DEF=$(CHECK_PLACED_DEF) $(CHECK_LAYOUT) scripts/check_outline.tcl 2>&1 | grep -v '^\[INFO'
+	@set -o pipefail; $(CHECK_ENV) CHECK_DEF=$(CHECK_FLOORPLAN_DEF) $(CHECK_LAYOUT) scripts/check_outline.tcl 2>&1 | grep -v '^\[INFO'
 
 check-vt-share:
 	@set -o pipefail; $(CHECK_ENV) CHECK_DEF=$(CHECK_PLACED_DEF) $(CHECK_LAYOUT) scripts/check_vt_share.tcl 2>&1 | grep -v '^\[INFO'
@@ -146,7 +147,7 @@ $(CHECK_BAD)/scan_tied.v: $(CHECK_SCAN_NETLIST)
 
 checks-selftest: $(CHECK_BAD)/scan_tied.v
 	@mkdir -p $(CHECK_BAD)
-	$(call expect_failure,outline,check-outline CHECK_PLACED_DEF=$(CHECK_CASES)/outline_square.def)
+	$(call expect_failure,outline,check-outline CHECK_FLOORPLAN_DEF=$(CHECK_CASES)/outline_square.def)
 	$(call expect_failure,vt_share,check-vt-share CHECK_PLACED_DEF=$(CHECK_CASES)/vt_share_slvt.def)
 	$(call expect_failure,gated_flops,check-gated-flops CHECK_PLACED_DEF=$(CHECK_CASES)/gated_flops_direct.def)
 	$(call expect_failure,clock_tree,check-clock-tree CHECK_CTS_DEF=$(CHECK_CASES)/clock_tree_chain.def \
