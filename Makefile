@@ -6,7 +6,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 
-# continuous integration: bench and mutants, the flow through placement,
+# continuous integration: bench, coverage and mutants, the flow through placement,
 # equivalence of its netlist, the early sign-off and the own quick checks
 SIGNOFF_CONFIG = signoff/ahe.toml
 SIGNOFF_THREADS = 8
@@ -14,9 +14,9 @@ SIGNOFF_THREADS = 8
 .PHONY: ci ci-signoff ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
 
-ci-early: ci-flow
+ci-early: ci-flow macro-views
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ahe_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early
 
 ci: ci-signoff ci-early equiv check-reset-x check-idle-selects
