@@ -280,10 +280,10 @@ Resets
 
 Both resets are synchronous and act at the first edge that samples them low. Because every gate of a domain is open during the cycle in which its reset is low, that edge clears every register of the domain, and ready and valid outputs are low from it. The core domain clears every fill, warp, pipeline stage, queue row, pending and staged bit, drain and counter, and ``hit_ready`` and ``tex_rsp_ready`` rise at the first edge that samples the reset high. The minimum of 4 core cycles is more than the single edge the core needs and lets the control domain sample ``CORE_RESET`` at one of its own edges. The control reset clears the AXI4-Lite state, the registers and the request half of the handshake at its first control edge, while the core sees it at two or more of its own edges and clears the acknowledge half, which the minimum of 2 control cycles covers. The intake treats ``ENABLE`` as clear from the first core edge that samples ``ctl_rst_n`` low, so a hit accepted at the control reset edge is already deferred. Warps that are resident or filling keep running, and those started after the reset take the cleared ``ENTRY_PC`` and ``STEP_LIMIT``. Data registers of the datapath have no reset and are never used without a valid bit.
 
-Cell estimate
--------------
+Cell count
+----------
 
-Logic synthesis at the slow corner with the low-threshold cells, before scan, clock tree and hold repair, with ``LANES`` = 8, gives the counts below. Macros count as one cell each.
+The flow's synthesis at the slow corner with the low-threshold cells, before scan, clock tree and hold repair, gives the counts below at ``LANES`` = 10 (run ``l10_macro_taps``). Macros count as one cell each.
 
 .. list-table::
    :header-rows: 1
@@ -292,37 +292,37 @@ Logic synthesis at the slow corner with the low-threshold cells, before scan, cl
      - Instances
      - Cells each
      - Cells
-   * - ``ahe_lane``
-     - 8
-     - 1,630
-     - 13,040
-   * - ``ahe_lane_pair`` without lanes
-     - 4
-     - 1,230
-     - 4,900
+   * - ``ahe_lane_pair`` with its two lanes
+     - 5
+     - 4,309 to 4,337
+     - 21,606
    * - ``ahe_texel_port``
      - 1
-     - 5,880
-     - 5,880
-   * - ``ahe_sequencer``
-     - 1
-     - 2,100
-     - 2,100
+     - 7,320
+     - 7,320
    * - ``ahe_verdict_port``
      - 1
-     - 1,760
-     - 1,760
+     - 2,423
+     - 2,423
+   * - ``ahe_sequencer``
+     - 1
+     - 2,272
+     - 2,272
    * - ``ahe_intake``
      - 1
-     - 850
-     - 850
+     - 863
+     - 863
    * - ``ahe_ctl``
      - 1
-     - 740
-     - 740
+     - 686
+     - 686
+   * - top level
+     - 1
+     - 22
+     - 22
    * - total
      -
      -
-     - 29,300
+     - 35,192
 
-The design has 7,300 registers and 31 clock gates. Scan adds a multiplexer to each register, and the clock tree and hold repair follow in layout.
+Scan adds a multiplexer to each register, and the clock tree and hold repair follow in layout, which places 47,729 cells in all.
