@@ -89,15 +89,6 @@ proc input_register_arrival {cells} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# new cells join the placement region of their gate, or the legalizer moves
-# them out of the lane-pair columns
-proc join_gate_region {gate new_cell} {
-  set group [$gate getGroup]
-  if {$group ne "NULL"} {
-    $group addInst [[ord::get_db_block] findInst [get_full_name $new_cell]]
-  }
-}
-
 proc latest_arrival {iterms} {
   tcl::mathfunc::max {*}[lmap iterm $iterms {
     get_property [get_pins [$iterm getName]] arrival_max_rise
@@ -170,10 +161,9 @@ dict for {gate_name loads} $macro_clock_loads {
   foreach macro [lsort -unique [lmap iterm $loads { [$iterm getInst] getName }]] {
     set pins [lmap iterm $loads { expr {[[$iterm getInst] getName] eq $macro ? [$iterm getName] : [continue]} }]
     set pin_box [[$block findITerm [lindex $pins 0]] getBBox]
-    set driver [insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx12f_ASAP7_75t_L \
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx12f_ASAP7_75t_L \
       -location [list [expr {double([$pin_box xMin]) / $dbu - 4.0}] [expr {double([$pin_box yCenter]) / $dbu}]] \
-      -buffer_name macro_clock_drive -net_name macro_clock_drive]
-    join_gate_region $gate $driver
+      -buffer_name macro_clock_drive -net_name macro_clock_drive
   }
   detailed_placement
   estimate_parasitics -placement
@@ -202,9 +192,8 @@ dict for {gate_name loads} $macro_clock_loads {
   set cells 0
   while {[latest_arrival $loads] < $target - 8.0 && $cells < 12} {
     set cell [expr {[latest_arrival $loads] < $target - 40.0 ? "HB2xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-    set delay [insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
-      -buffer_name macro_clock_delay -net_name macro_clock_delay]
-    join_gate_region $gate $delay
+    insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
+      -buffer_name macro_clock_delay -net_name macro_clock_delay
     incr cells
     detailed_placement
     estimate_parasitics -placement

@@ -4,6 +4,19 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# lane-pair regions released
+# The columns hold each pair's logic through global placement. The tree builder
+# and the repairs after it add cells that join no group, and the legalizer keeps
+# those out of every region, which put the leaf buffers of the upper record
+# banks into the 2 um channels, up to 60 um from their registers. The placed
+# cells stay where they are.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 proc is_clock_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
 }

@@ -1,7 +1,8 @@
 # lane-pair placement regions
 # Each pair's cells are held to its own column, which reaches down into the
-# upper part of the microcode band. The regions are inclusive, so clock, scan
-# and repair buffers may still enter them. A 2 um channel separates the columns.
+# upper part of the microcode band. A 2 um channel separates the columns. The
+# legalizer keeps every cell outside a group out of its region, so the regions
+# are removed again before the clock tree is built.
 source $::env(FLOW_DIR)/columns.tcl
 
 set members {}

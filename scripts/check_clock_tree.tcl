@@ -4,9 +4,11 @@ read_def $::env(CHECK_DEF)
 read_sdc $::env(CHECK_SDC)
 set block [ord::get_db_block]
 
+# clocks propagated ahead of the parasitics, or a placement estimate leaves the
+# clock nets without wires
+set_propagated_clock [all_clocks]
 set parasitics [load_parasitics]
 puts "parasitics: $parasitics"
-set_propagated_clock [all_clocks]
 
 # clock arrival at every register and macro clock pin, late derate, slow corner
 set sinks [dict create]

@@ -29,10 +29,15 @@ proc load_parasitics {} {
     read_spef $::env(CHECK_SPEF)
     return "spef"
   }
+  # the extractor's result reaches the timer only through a SPEF
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      close [file tempfile spef .spef]
+      write_spef $spef
+      read_spef $spef
+      file delete $spef
       return "extracted"
     }
   }
