@@ -21,7 +21,8 @@ ci-early: ci-flow macro-views
 
 ci: ci-signoff ci-early equiv check-reset-x check-idle-selects
 
-# the whole sign-off of the routed layout, then the own checks on it
+# the whole sign-off of the routed layout, then the proof of the routed netlist
+# against the RTL and the own checks on it
 # The own checks run whatever sign-off finds, and the target fails if either does.
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_ARGS ?=
@@ -31,6 +32,7 @@ SIGNOFF_CHECKS = CHECK_PLACED_DEF=build/flow/final/ahe.def CHECK_CTS_DEF=build/f
 .PHONY: signoff
 signoff: gds views macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory equiv EQUIV_DB=build/flow/final/ahe.odb EQUIV_DIR=build/flow/equiv_final || status=1; \
 	  $(MAKE) --no-print-directory checks $(SIGNOFF_CHECKS) || status=1; \
 	  $(MAKE) --no-print-directory checks-selftest $(SIGNOFF_CHECKS) || status=1; \
 	  exit $$status

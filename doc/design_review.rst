@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, in readings for ordinary operation, for limits, errors and mode changes, and for budgets. Each reviewer worked concrete cases through the plan and recomputed its budgets. A second reading of the plan added the cases S1 to S5. Every finding below was fixed in the plan or the specification, and each names the test or run that covers it. Test names are runs of the testbench (``+test=NAME``).
+The plan was reviewed against the requirements before design work began, in readings for ordinary operation, for limits, errors and mode changes, and for budgets. Each reading worked concrete cases through the plan and recomputed its budgets. A second reading of the plan added the cases S1 to S5. Every finding below was fixed in the plan or the specification, and each names the test or run that covers it. Test names are runs of the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1

@@ -33,6 +33,8 @@ Clocks
 
 The clock insertion delay from each clock pin to the registers is at most 350 ps at the slow corner, so that the block balances with the traversal unit. The figure of the routed block is in the run records.
 
+The routed block meets hold by 4.5 ps at the fast corner and by 14.2 ps at the slow one (run ``l10_regions_released``), with the 10 ps hold uncertainty and the 5% derates applied. A level that times the block flat, with its own clock tree ahead of the pins, should expect a few picoseconds less and keep its tree's skew between the two clock pins within that.
+
 Resets
 ------
 

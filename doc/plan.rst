@@ -280,7 +280,7 @@ Full scan is inserted after synthesis with ``scan_en``, ``scan_in[7:0]`` and ``s
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle at 53% utilization of standard cells and macros. The plan's first estimate is 5,300 um\ :sup:`2` of standard cells (about 5,000 scan flops at 0.33 um\ :sup:`2` and 45,000 other cells at 0.08 um\ :sup:`2`) and 3,745 um\ :sup:`2` of macros (two 16.72 x 42.0 um microcode macros and ten 8.36 x 28.0 um register files). That gave a first core of 17,070 um\ :sup:`2`, about 165 by 103 um, at 8 lanes. The flow sizes the core from the scan netlist itself. At 10 lanes the swapped scan netlist holds 6,046 um\ :sup:`2` of standard cells and the 14 macros 4,213 um\ :sup:`2`, so the core is 175.8 by 109.9 um (19,321 um\ :sup:`2`) and the die, with its 1.1 um margin, 178.0 by 112.1 um (19,955 um\ :sup:`2`). Taps, the clock tree and repair raise the placed utilization to about 60% (run ``l10_macro_taps``).
+The core is a 1.6:1 rectangle at 53% utilization of standard cells and macros. The plan's first estimate is 5,300 um\ :sup:`2` of standard cells (about 5,000 scan flops at 0.33 um\ :sup:`2` and 45,000 other cells at 0.08 um\ :sup:`2`) and 3,745 um\ :sup:`2` of macros (two 16.72 x 42.0 um microcode macros and ten 8.36 x 28.0 um register files). That gave a first core of 17,070 um\ :sup:`2`, about 165 by 103 um, at 8 lanes. The flow sizes the core from the scan netlist itself. At 10 lanes the swapped scan netlist holds 6,046 um\ :sup:`2` of standard cells and the 14 macros 4,213 um\ :sup:`2`, so the core is 175.8 by 109.9 um (19,321 um\ :sup:`2`) and the die, with its 1.1 um margin, 178.0 by 112.1 um (19,955 um\ :sup:`2`). Taps, the clock tree and repair raise the placed utilization to 58.4% (run ``l10_regions_released``).
 
 ::
 
@@ -294,7 +294,7 @@ The core is a 1.6:1 rectangle at 53% utilization of standard cells and macros. T
    +---------+---------------------------------------+---------+
     clock corner (SW)          AXI4-Lite (south)
 
-The lane pairs are five columns in the middle of the die at 10 lanes. Each has its two context macros stacked, pins facing the pair's lane logic, and is kept together by a placement region with channels between the regions. The microcode macros stand on the south side below the lane pairs, one in R0 and one in MY, with their pin edges facing the sequencer between them, so that the warp-select path is short and the instruction broadcast reaches every pair. The control unit and the AXI4-Lite pins also sit between the two banks, so that the microcode write bus reaches both pin edges without crossing a macro. The south-west corner holds no macro within 20 um, to leave room for the root buffer and gate. The staging macros stand on the east edge beside the texel port with their pins facing west. Macros are placed in R0 or MY only, since their pins are on M4 on one edge. Macros block M1 to M4, so signals cross them on M5 to M7.
+The lane pairs are five columns in the middle of the die at 10 lanes. Each has its two context macros stacked, pins facing the pair's lane logic, and is kept together through placement by a region, with channels between the regions. The regions are removed before the clock tree is built, so that the tree's buffers are legalized beside their sinks. The microcode macros stand on the south side below the lane pairs, one in R0 and one in MY, with their pin edges facing the sequencer between them, so that the warp-select path is short and the instruction broadcast reaches every pair. The control unit and the AXI4-Lite pins also sit between the two banks, so that the microcode write bus reaches both pin edges without crossing a macro. The south-west corner holds no macro within 20 um, to leave room for the root buffer and gate. The staging macros stand on the east edge beside the texel port with their pins facing west. Macros are placed in R0 or MY only, since their pins are on M4 on one edge. Macros block M1 to M4, so signals cross them on M5 to M7.
 
 .. list-table:: Pin sides
    :header-rows: 1

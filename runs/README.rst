@@ -96,5 +96,23 @@ Each row is one run of the layout flow, named by the design and what changed in 
      - 0
      - 52,087
      - 7,316
+   * - ``l10_regions_released``
+     - GDS, sign-off
+     - +55.5 (s)
+     - 0 (s)
+     - +4.5 (s)
+     - 0
+     - 0
+     - 49,752
+     - 6,950
+   * - ``l10_hold_15``
+     - GDS
+     - +66.0
+     - 0
+     - +15.0 at global route
+     - 0
+     - 0
+     - 53,642
+     - 7,295
 
-The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst`` and ``l10_signoff.rst``. ``ahe_layout.png`` shows ``l10_macro_taps``, with the power grid above M2 hidden.
+The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``ahe_layout.png`` shows ``l10_regions_released``, the layout that is handed over, with the power grid above M2 hidden, and ``signoff.csv`` holds the figures of its sign-off run.
