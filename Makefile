@@ -4,7 +4,11 @@ include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
+
+# every result from the committed files: the layout to GDS and the hand-off views
+.PHONY: all
+all: gds views
 
 # continuous integration: bench, coverage and mutants, the flow through placement,
 # equivalence of its netlist, the early sign-off and the own quick checks
