@@ -52,3 +52,28 @@ These survivors of the last run are known weaknesses of the bench. None of them 
    * - a lane pair's clock gate is not held open in reset
      - the pair's pipeline registers keep their state through a core reset
      - every such register is written before it is read after the reset
+
+Second draw
+-----------
+
+A run of the mutant check with ``--seed 2`` on the RTL of ``l10_regions_released`` drew other mutants from the same RTL. It caught 27 of 30 over all modules (90%, with 5 more proved equivalent and redrawn) and 19 of 20 in control logic (95%, with 2 proved equivalent and 1 set aside by rule as a change to a RAM's idle pins or scan mode only). Its survivors are of the kinds above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Why the bench misses it
+   * - ``defer_count`` bit 18 of its increment stuck at 0
+     - the counter is wrong after 2\ :sup:`18` defers
+     - no run defers that often
+   * - a forced defer counts against the step limit
+     - as in the first draw
+     - as in the first draw
+   * - a staged bit of thread 8 of warp 5 left out of the group's returning flag
+     - the drain would not attach to a group whose only staged return is that thread's
+     - threads fill from 0, so thread 8 is never the only active thread of a fetch
+   * - the drain's pick ignores whether a group is complete
+     - a partly returned group may be attached ahead of a complete one
+     - only the drain's timing changes, and the full-load run stays under its throughput limit
+
