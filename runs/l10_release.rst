@@ -61,6 +61,13 @@ The whole run on ``l10_regions_released`` took 10 minutes with eight jobs and wr
    figures: ... power_mw=29.935 period_ns=1.176 setup_slack_ns=0.055466 hold_slack_ns=0.004469 ...
    SIGNOFF PASS ahe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A second whole run with the release bars (``--release``) then compared the figures with that file and passed too, in the same time:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ahe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, since the block freezes nothing, keeps no committed view, holds no hardened block and lists no fault of its own. The router's own antenna check found no violation. The DRC deck ran on 44 of the die's 216 windows, which sign-off draws, and a second run with ``--seed 2`` drew other windows and found no violation either. ASAP7 has no LVS deck, so the metal and vias of the GDS were traced to the cells' pins and no device was extracted. Power and drop rest on the macros' typical-only views and the specified macro power, so they are estimates.
 
 The RTL comparison proved 8,443 of 8,834 registers' next states, and 391 of its 28,505 compare points rest on 20,000 random cycles. The project's equivalence job proved the routed netlist of the same run equal to the RTL, with ``scan_en`` held at 0 and the 14 macros compared at their pins:
