@@ -68,6 +68,8 @@ A second whole run with the release bars (``--release``) then compared the figur
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS ahe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``make signoff`` in a fresh clone, with an empty home folder, rebuilt the layout from the committed files and ran the whole sign-off, the proof of the routed netlist, the own checks and their self-test in 26 minutes on eight cores. The layout came out the same, since every figure matched ``signoff.csv`` (``record``, 19 of 19) and the own checks gave the same figures. The lock comparison had nothing to read there and was not applicable.
+
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, since the block freezes nothing, keeps no committed view, holds no hardened block and lists no fault of its own. The router's own antenna check found no violation. The DRC deck ran on 44 of the die's 216 windows, which sign-off draws, and a second run with ``--seed 2`` drew other windows and found no violation either. ASAP7 has no LVS deck, so the metal and vias of the GDS were traced to the cells' pins and no device was extracted. Power and drop rest on the macros' typical-only views and the specified macro power, so they are estimates.
 
 The RTL comparison proved 8,443 of 8,834 registers' next states, and 391 of its 28,505 compare points rest on 20,000 random cycles. The project's equivalence job proved the routed netlist of the same run equal to the RTL, with ``scan_en`` held at 0 and the 14 macros compared at their pins:
