@@ -46,12 +46,14 @@ These survivors of the last run are known weaknesses of the bench. None of them 
    * - ``r_writes`` in the sequencer loses its reset
      - a write-back in flight at a core reset can still reach the context store in the cycle after
      - the write goes to a warp that the next load overwrites, or to ``r5`` to ``r7``, which programs write before they read
-   * - the microcode bank select ignores PC[8]
-     - both microcode macros are read on every fetch
-     - only power changes, and the bench cannot look inside the engine; the idle select check sees no fetch in the idle run
+   * - the microcode bank term of a fetch stuck at 1
+     - both microcode macros are selected in every cycle
+     - only power changes, and the bench cannot look inside the engine. The project's select check catches it (see below).
    * - a lane pair's clock gate is not held open in reset
      - the pair's pipeline registers keep their state through a core reset
      - every such register is written before it is read after the reset
+
+The project's select check (``make check-idle-selects``) runs the bench's idle test with a monitor on every macro's select. It fails this mutant, with 8,000 microcode selects in the idle window. It also counts the microcode macros that one hit selects, which must be exactly one, so that a milder change in which a fetch reads both banks, but only while a warp issues, fails as well (2 microcode macros for one hit). Both changes were applied by hand to a copy of the RTL and failed the check. The count is seen to fail on its own bad input, a microcode write to the other bank inside the hit's window (``CHECK_IDLE_POKE=BANK_POKE``), in ``make checks-selftest``.
 
 Second draw
 -----------

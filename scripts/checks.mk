@@ -155,5 +155,6 @@ checks-selftest: $(CHECK_BAD)/scan_tied.v
 	$(call expect_failure,reset_x,check-reset-x CHECK_RESET_DUT=$(CURDIR)/$(CHECK_CASES)/reset_x_unreset.sv)
 	$(call expect_failure,scan_shift,check-scan-shift CHECK_SCAN_NETLIST=$(CHECK_BAD)/scan_tied.v)
 	$(call expect_failure,idle_selects,check-idle-selects CHECK_IDLE_POKE=IDLE_POKE)
+	$(call expect_failure,bank_selects,check-idle-selects CHECK_IDLE_POKE=BANK_POKE)
 	$(call expect_failure,power_ratios,check-power-ratios CHECK_POWER_RUNS='full_load full_load full_load')
 	@echo "checks-selftest: every check failed on its bad input"

@@ -1288,6 +1288,12 @@ module ahe_tb;
     send_warp(1, "one hit in the lane pair window");
 `endif
     wait_quiet(400, "one hit");
+`ifdef BANK_POKE
+    // fault for the select monitor: a microcode write to the other bank inside the window
+    set_enable(1'b0);
+    load_instruction(300, verdict(3'd5, CODE_TERMINATE, CODE_ACCEPT));
+    set_enable(1'b1);
+`endif
     pair_window = 1'b0;
     check_counters("after one hit");
   endtask

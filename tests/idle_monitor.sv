@@ -4,7 +4,8 @@
 // clock of the bench, so that a select on a gated macro clock is still seen.
 module select_monitor (
   input logic select,
-  input logic context_macro
+  input logic context_macro,
+  input logic ucode_macro
 );
 
   bit reported;
@@ -18,10 +19,14 @@ module select_monitor (
       reported = 1'b1;
       $display("PAIR SELECT %m at %.3f ns", $realtime);
     end
+    if (ahe_tb.pair_window && ucode_macro && select === 1'b1 && !reported) begin
+      reported = 1'b1;
+      $display("BANK SELECT %m at %.3f ns", $realtime);
+    end
   end
 
 endmodule
 
-bind fakeram_256x64 select_monitor ucode_select (.select(ce_in), .context_macro(1'b0));
-bind fakeregfile_64x64 select_monitor read_select (.select(ren_in), .context_macro(1'b1));
-bind fakeregfile_64x64 select_monitor write_select (.select(wen_in), .context_macro(1'b1));
+bind fakeram_256x64 select_monitor ucode_select (.select(ce_in), .context_macro(1'b0), .ucode_macro(1'b1));
+bind fakeregfile_64x64 select_monitor read_select (.select(ren_in), .context_macro(1'b1), .ucode_macro(1'b0));
+bind fakeregfile_64x64 select_monitor write_select (.select(wen_in), .context_macro(1'b1), .ucode_macro(1'b0));
