@@ -68,6 +68,8 @@ A second whole run with the release bars (``--release``) then compared the figur
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS ahe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The bench then gained a self-test input for the select check, compiled only with its define. A last release run on that commit passed in the same way, with the same figures.
+
 ``make signoff`` in a fresh clone, with an empty home folder, rebuilt the layout from the committed files and ran the whole sign-off, the proof of the routed netlist, the own checks and their self-test in 26 minutes on eight cores. The layout came out the same, since every figure matched ``signoff.csv`` (``record``, 19 of 19) and the own checks gave the same figures. The lock comparison had nothing to read there and was not applicable.
 
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, since the block freezes nothing, keeps no committed view, holds no hardened block and lists no fault of its own. The router's own antenna check found no violation. The DRC deck ran on 44 of the die's 216 windows, which sign-off draws, and a second run with ``--seed 2`` drew other windows and found no violation either. ASAP7 has no LVS deck, so the metal and vias of the GDS were traced to the cells' pins and no device was extracted. Power and drop rest on the macros' typical-only views and the specified macro power, so they are estimates.
@@ -89,7 +91,7 @@ Own checks on the routed layout
    CHECK clock_tree PASS insertion 324 ps, skew 45 ps, extracted (limit 350 ps, 80 ps)
    CHECK reset_x PASS 0 unknown control outputs in 129 cycles (limit 0)
    CHECK scan_shift PASS 8 chains of 162 to 1238 flops, 64 bits each (limit every chain shifts)
-   CHECK idle_selects PASS 0 selects in the idle window, 2 context macros for one hit
+   CHECK idle_selects PASS 0 selects in the idle window, 2 context and 1 microcode macros for one hit
    CHECK power_ratios PASS full 16.093 mW, quarter 3.860 mW, idle 0.157 mW, quarter 24.0%, idle 1.0%
 
 The outline is judged on the floorplan, the other layout checks on the routed DEF, and the scan shift on the netlist written from it. The power ratios count standard cells only, at the typical corner, on the routed netlist's activity in each run's window. With the kit's placeholder macro power added they would be 29.7% and 2.7%. Each check failed on its bad input in ``make checks-selftest``.
