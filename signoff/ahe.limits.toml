@@ -85,3 +85,8 @@ macro_mw.fakeregfile_64x64 = 1.2
 figure = "cycles_per_hit_8_lanes"
 value = "bench_cycles_per_hit * bench_lanes / 8"
 max = 3.0
+
+# outline frozen with the RTL: 1.6:1 core at 53% utilization, 178.0 x 112.1 um die
+[[goal]]
+figure = "die_area_um2"
+max = 20000
