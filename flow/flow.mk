@@ -31,7 +31,9 @@ CI_FAST_LIB_FILES = $(call corner_libs,FF)
 # passed on the command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's goals read each other's results without saying so, so they
+# run one at a time even under make -j.
+FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' CTS_ARGS='$(CTS_ARGS)'
