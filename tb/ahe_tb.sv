@@ -188,6 +188,8 @@ module ahe_tb;
   hit_t hit_queue[$];
   int stream_hits;
   int hit_interval;
+  real hit_spacing;
+  real offer_phase;
   longint next_offer_cycle;
   bit [23:0] next_ray;
   bit record_accepts;
@@ -489,6 +491,11 @@ module ahe_tb;
         hit_valid_drive = 1'b1;
         hit_data_drive = next;
         next_offer_cycle = cycle + hit_interval;
+        // a mean spacing that is not whole becomes a pattern of the two nearest gaps
+        if (hit_spacing > 0.0) begin
+          next_offer_cycle = cycle + longint'($floor(offer_phase + hit_spacing) - $floor(offer_phase));
+          offer_phase += hit_spacing;
+        end
       end else begin
         hit_valid_drive = 1'b0;
       end
@@ -1195,32 +1202,41 @@ module ahe_tb;
   endtask
 
   // sustained load, the throughput figure and the power workload
-  task automatic test_full_load();
+  task automatic sustain_full_load(output real cycles_per_hit, output longint window_start,
+                                   output longint window_end);
     localparam int WARMUP = 128;
     localparam int WINDOW = 384;
     localparam int TAIL = 64;
-    real cycles_per_hit;
-    longint window_start;
-    longint window_end;
+    int first;
 
-    load_alpha(0);
-    set_enable(1'b1);
     phase("sustained alpha test");
     record_accepts = 1'b1;
     accept_log.delete();
     hit_interval = 1;
+    first = hits_accepted;
     stream_hits = WARMUP + WINDOW + TAIL;
-    wait_accepted(WARMUP + WINDOW + 1, 20 * (WARMUP + WINDOW), "full load");
+    wait_accepted(first + WARMUP + WINDOW + 1, 20 * (WARMUP + WINDOW), "full load");
     window_start = accept_log[WARMUP];
     window_end = accept_log[WARMUP + WINDOW];
     cycles_per_hit = real'(window_end - window_start) / real'(WINDOW);
     wait_quiet(4000, "full load drain");
     check_counters("after full load");
     wait_not_busy("after full load");
-    check(code_tally[CODE_ACCEPT] > 0 && code_tally[CODE_IGNORE] > 0,
-          "the alpha test gives both accept and ignore verdicts");
+    record_accepts = 1'b0;
     $display("window of hits %0d to %0d, core cycles %0d to %0d", WARMUP, WARMUP + WINDOW,
              window_start, window_end);
+  endtask
+
+  task automatic test_full_load();
+    real cycles_per_hit;
+    longint window_start;
+    longint window_end;
+
+    load_alpha(0);
+    set_enable(1'b1);
+    sustain_full_load(cycles_per_hit, window_start, window_end);
+    check(code_tally[CODE_ACCEPT] > 0 && code_tally[CODE_IGNORE] > 0,
+          "the alpha test gives both accept and ignore verdicts");
     $display("FIGURE cycles_per_hit %.3f", cycles_per_hit);
     $display("FIGURE lanes %0d", lanes);
 
@@ -1231,24 +1247,68 @@ module ahe_tb;
     $display("FIGURE window_end_ns %.3f", (real'(window_end) + 0.5) * period_ns);
   endtask
 
+  // The full rate is measured first in the same run, so that the offered rate
+  // follows the design rather than a figure typed in from an older run.
   task automatic test_quarter_load();
+    localparam int WARMUP_WARPS = 3;
+    localparam int WINDOW_WARPS = 13;
+    localparam int TAIL_WARPS = 2;
+    real full_cycles_per_hit;
+    real spacing;
+    real window_rate;
+    real target_rate;
+    longint full_start;
+    longint full_end;
     longint window_start;
     longint window_end;
+    longint fill_span;
+    longint longest_fill;
+    int first;
+    int stream;
+
     load_alpha(0);
     set_enable(1'b1);
-    phase("alpha test at one hit every 12 cycles");
+    sustain_full_load(full_cycles_per_hit, full_start, full_end);
+    $display("FIGURE full_cycles_per_hit %.3f", full_cycles_per_hit);
+
+    spacing = 4.0 * full_cycles_per_hit;
+    phase($sformatf("alpha test at one hit every %.3f cycles", spacing));
     record_accepts = 1'b1;
     accept_log.delete();
-    hit_interval = 12;
-    stream_hits = 176;
-    wait_accepted(161, 176 * 40, "quarter load");
-    window_start = accept_log[32];
-    window_end = accept_log[160];
-    check(window_end - window_start <= 128 * 12 + 24,
-          $sformatf("a quarter of the full rate was not taken: %0d cycles for 128 hits",
-                    window_end - window_start));
+    hit_spacing = spacing;
+    offer_phase = 0.0;
+    first = hits_accepted;
+    stream = (WARMUP_WARPS + WINDOW_WARPS + TAIL_WARPS) * lanes;
+    stream_hits = stream;
+    wait_accepted(first + stream, 40 * stream, "quarter load");
+    hit_spacing = 0.0;
+    record_accepts = 1'b0;
+
+    // The stream starts with no hit in an open fill, so hit w x lanes opens warp w.
+    // A warp whose last hit arrives before its start delay runs out starts full, so
+    // no warp of the window is started by the timeout.
+    longest_fill = 0;
+    for (int warp = 0; warp < stream / lanes; warp++) begin
+      fill_span = accept_log[(warp + 1) * lanes - 1] - accept_log[warp * lanes];
+      if (fill_span > longest_fill) longest_fill = fill_span;
+      check(fill_span < START_DELAY,
+            $sformatf("warp %0d of the quarter load took %0d cycles to fill, so its start delay of %0d ran out",
+                      warp, fill_span, START_DELAY));
+    end
+
+    window_start = accept_log[WARMUP_WARPS * lanes];
+    window_end = accept_log[(WARMUP_WARPS + WINDOW_WARPS) * lanes];
+    window_rate = real'(WINDOW_WARPS * lanes) / real'(window_end - window_start);
+    target_rate = 1.0 / (4.0 * full_cycles_per_hit);
+    $display("quarter load: %0d hits in %0d cycles, %.3f cycles a hit against %.3f, longest fill %0d cycles",
+             WINDOW_WARPS * lanes, window_end - window_start, 1.0 / window_rate, 1.0 / target_rate,
+             longest_fill);
+    check(window_rate >= 0.98 * target_rate && window_rate <= 1.02 * target_rate,
+          $sformatf("the window takes a hit every %.3f cycles, not within 2%% of a quarter of the full rate (%.3f)",
+                    1.0 / window_rate, 1.0 / target_rate));
     wait_quiet(4000, "quarter load drain");
     check_counters("after quarter load");
+    $display("FIGURE quarter_cycles_per_hit %.3f", 1.0 / window_rate);
     $display("FIGURE window_start_ns %.3f", (real'(window_start) + 0.5) * period_ns);
     $display("FIGURE window_end_ns %.3f", (real'(window_end) + 0.5) * period_ns);
   endtask
@@ -2076,6 +2136,8 @@ module ahe_tb;
     wait_what = "";
     stream_hits = 0;
     hit_interval = 1;
+    hit_spacing = 0.0;
+    offer_phase = 0.0;
     next_offer_cycle = 0;
     record_accepts = 1'b0;
     last_accept_cycle = -1;
