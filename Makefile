@@ -41,8 +41,23 @@ signoff: gds views macro-views
 	  $(MAKE) --no-print-directory checks-selftest $(SIGNOFF_CHECKS) || status=1; \
 	  exit $$status
 
-# layout picture of the routed layout, committed in runs/ with the run it shows
-.PHONY: layout-image
-layout-image: build/flow/final/ahe.def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=runs/ahe_layout.png \
-	  openroad -no_splash -exit scripts/layout_image.tcl > build/layout_image.log 2>&1 || { tail -5 build/layout_image.log; exit 1; }
+# pictures of the routed layout, committed in runs/ with the run they show:
+# the cells by unit, and the clock tree
+PICTURE_BUILD = build/picture_work
+PICTURE_DEF = build/flow/final/ahe.def
+PICTURE_OBJECTS = $(PICTURE_BUILD)/ahe_objects.txt
+PICTURE_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
+
+$(PICTURE_OBJECTS): $(PICTURE_DEF) scripts/layout_objects.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$< PICTURE_OBJECTS=$@.new \
+	  openroad -no_splash -exit -threads 4 scripts/layout_objects.tcl > $(PICTURE_BUILD)/objects.log 2>&1 \
+	  || { tail -5 $(PICTURE_BUILD)/objects.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: layout-image clock-image
+layout-image: $(PICTURE_OBJECTS) scripts/layout_image.py
+	python3 -B scripts/layout_image.py $< runs/ahe_layout.png
+
+clock-image: $(PICTURE_OBJECTS) scripts/layout_image.py
+	python3 -B scripts/layout_image.py --clock $< runs/ahe_clock_tree.png

@@ -3,6 +3,8 @@ Layout runs
 
 Each row is one run of the layout flow, named by the design and what changed in it. Setup figures are at the slow corner with the late derate, and hold is the worse of the two corners, both from the router's own timer unless marked (s) for the sign-off run. Insertion and skew of the core clock are read by ``make check-clock-tree`` on the routed DEF with extracted wires. Cells count standard cells without fillers, taps included. Area is standard-cell area.
 
+``make layout-image`` draws ``ahe_layout.png`` (the standard cells coloured by unit, with the macros and the port sides) and ``make clock-image`` draws ``ahe_clock_tree.png``, both from the routed layout in ``build/flow/final``, which held ``l10_regions_released`` when they were drawn.
+
 .. list-table::
    :header-rows: 1
 
@@ -115,4 +117,4 @@ Each row is one run of the layout flow, named by the design and what changed in 
      - 53,642
      - 7,295
 
-The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``ahe_layout.png`` shows ``l10_regions_released``, the layout that is handed over, with the power grid above M2 hidden, and ``signoff.csv`` holds the figures of its sign-off run.
+The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``l10_regions_released`` is the layout that is handed over, and ``signoff.csv`` holds the figures of its sign-off run.
