@@ -210,27 +210,70 @@ macro-views: $(SIGNOFF_MACRO_FILES)
 gds final: macro-views
 
 # hand-off views: abstract, netlist, and per corner the timing model and the
-# parasitics, each corner in a session of its own, and the constraints per mode
-VIEWS = $(FLOW_BUILD)/views
-VIEW_ENV = VIEW_DB=$(FINAL)/ahe.odb VIEW_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_HOME)
-VIEW_SCRIPTS = flow/view_shared.tcl flow/view_corner.tcl flow/view_mode.tcl constraints/ahe_views.sdc
+# parasitics, each corner in a session of its own, and the resolved constraints
+# per mode
+VIEW_BUILD ?= $(FLOW_BUILD)
+VIEWS = $(VIEW_BUILD)/views
+VIEW_LOGS = $(VIEW_BUILD)/logs
+VIEW_THREADS = 4
+VIEW_LAYOUT = $(LAYOUT_CMD) -threads $(VIEW_THREADS)
+VIEW_EXTRACT = openroad -no_splash -exit -threads $(VIEW_THREADS)
+VIEW_ENV = VIEW_DB=$(FINAL)/ahe.odb PLATFORM_DIR=$(PLATFORM_HOME)
+VIEW_FILES = $(VIEWS)/ahe.gds $(VIEWS)/ahe.lef $(VIEWS)/ahe.v \
+  $(foreach corner,slow fast,$(VIEWS)/ahe_$(corner).lib $(VIEWS)/ahe_$(corner).spef) \
+  $(foreach mode,func shift,$(VIEWS)/ahe_$(mode).sdc)
 
-$(VIEWS)/ahe.lef: $(FINAL)/ahe.def $(VIEW_SCRIPTS) $(SDC_FILES)
-	@mkdir -p $(VIEWS) $(FLOW_LOGS)
-	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' $(LAYOUT_CMD) flow/view_shared.tcl > $(FLOW_LOGS)/view_shared.log 2>&1 \
-	  || { tail -10 $(FLOW_LOGS)/view_shared.log; exit 1; }
-	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' VIEW_CORNER=slow VIEW_SDC=constraints/ahe_views.sdc \
-	  $(LAYOUT_CMD) flow/view_corner.tcl > $(FLOW_LOGS)/view_slow.log 2>&1 || { tail -10 $(FLOW_LOGS)/view_slow.log; exit 1; }
-	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_FAST_LIB_FILES)' VIEW_CORNER=fast VIEW_SDC=constraints/ahe_views.sdc \
-	  $(LAYOUT_CMD) flow/view_corner.tcl > $(FLOW_LOGS)/view_fast.log 2>&1 || { tail -10 $(FLOW_LOGS)/view_fast.log; exit 1; }
-	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' VIEW_MODE=func VIEW_SDC=constraints/ahe_func.sdc \
-	  $(LAYOUT_CMD) flow/view_mode.tcl > $(FLOW_LOGS)/view_func.log 2>&1 || { tail -10 $(FLOW_LOGS)/view_func.log; exit 1; }
-	$(VIEW_ENV) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' VIEW_MODE=shift VIEW_SDC=constraints/ahe_shift.sdc \
-	  $(LAYOUT_CMD) flow/view_mode.tcl > $(FLOW_LOGS)/view_shift.log 2>&1 || { tail -10 $(FLOW_LOGS)/view_shift.log; exit 1; }
-	cp $(FINAL)/ahe.gds $(VIEWS)/ahe.gds
-	ls $(VIEWS)
+# The kit's clock gates make the clock arc depend on the enables, and the timer
+# then passes no edge through a gate whose test enable is held at 1, which
+# leaves shift mode without the registers behind the gates. The views are made
+# and read with copies of the sequential libraries that drop that condition.
+VIEW_GATE_LIBERTY = $(VIEW_BUILD)/gate_liberty
+view_libs = $(foreach file,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(file)),$(VIEW_GATE_LIBERTY)/$(notdir $(file)),$(file)))
+VIEW_SLOW_LIB_FILES = $(call view_libs,SS)
+VIEW_FAST_LIB_FILES = $(call view_libs,FF)
 
-views: $(VIEWS)/ahe.lef
+$(VIEW_GATE_LIBERTY)/%.lib: $(LIBERTY_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	sed '/timing_type : combinational_/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@
+	@! cmp -s $< $@
+
+# ASAP7 has one set of extraction rules, so both corners take the same
+# parasitics, as in sign-off
+$(VIEWS)/ahe_slow.spef: $(FINAL)/ahe.def flow/view_parasitics.tcl
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	VIEW_DEF=$< VIEW_SPEF=$@ PLATFORM_DIR=$(PLATFORM_HOME) $(VIEW_EXTRACT) flow/view_parasitics.tcl > $(VIEW_LOGS)/view_parasitics.log 2>&1 \
+	  || { tail -10 $(VIEW_LOGS)/view_parasitics.log; exit 1; }
+
+$(VIEWS)/ahe_fast.spef: $(VIEWS)/ahe_slow.spef
+	cp $< $@
+
+$(VIEWS)/ahe.lef $(VIEWS)/ahe.v &: $(FINAL)/ahe.def flow/view_shared.tcl
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(VIEW_ENV) VIEW_DIR=$(VIEWS) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' $(VIEW_LAYOUT) flow/view_shared.tcl > $(VIEW_LOGS)/view_shared.log 2>&1 \
+	  || { tail -10 $(VIEW_LOGS)/view_shared.log; exit 1; }
+
+# timing views from the constraints without port drivers, since a driver on the
+# clock pins would be counted into every arc
+$(VIEWS)/ahe_slow.lib: $(VIEWS)/ahe_slow.spef flow/view_corner.tcl $(SDC_FILES) $(VIEW_SLOW_LIB_FILES)
+	$(VIEW_ENV) VIEW_LIB_FILES='$(VIEW_SLOW_LIB_FILES)' VIEW_CORNER=slow VIEW_SDC=constraints/ahe_views.sdc VIEW_SPEF=$< VIEW_OUT=$@ \
+	  $(VIEW_LAYOUT) flow/view_corner.tcl > $(VIEW_LOGS)/view_slow.log 2>&1 || { tail -10 $(VIEW_LOGS)/view_slow.log; exit 1; }
+
+$(VIEWS)/ahe_fast.lib: $(VIEWS)/ahe_fast.spef flow/view_corner.tcl $(SDC_FILES) $(VIEW_FAST_LIB_FILES)
+	$(VIEW_ENV) VIEW_LIB_FILES='$(VIEW_FAST_LIB_FILES)' VIEW_CORNER=fast VIEW_SDC=constraints/ahe_views.sdc VIEW_SPEF=$< VIEW_OUT=$@ \
+	  $(VIEW_LAYOUT) flow/view_corner.tcl > $(VIEW_LOGS)/view_fast.log 2>&1 || { tail -10 $(VIEW_LOGS)/view_fast.log; exit 1; }
+
+$(VIEWS)/ahe_%.sdc: constraints/ahe_%.sdc $(VIEWS)/ahe_slow.spef flow/view_mode.tcl $(SDC_FILES) $(VIEW_SLOW_LIB_FILES) $(VIEW_FAST_LIB_FILES)
+	$(VIEW_ENV) VIEW_SLOW_LIB_FILES='$(VIEW_SLOW_LIB_FILES)' VIEW_FAST_LIB_FILES='$(VIEW_FAST_LIB_FILES)' VIEW_SDC=$< \
+	  VIEW_SPEF=$(VIEWS)/ahe_slow.spef VIEW_OUT=$@ $(VIEW_LAYOUT) flow/view_mode.tcl > $(VIEW_LOGS)/view_$*.log 2>&1 \
+	  || { tail -10 $(VIEW_LOGS)/view_$*.log; exit 1; }
+	@! grep -n '^ *source\b' $@ || { echo "$@ still sources a file"; exit 1; }
+
+$(VIEWS)/ahe.gds: $(FINAL)/ahe.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
