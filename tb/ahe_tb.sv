@@ -221,6 +221,15 @@ module ahe_tb;
   bit l1_presenting_stray;
   bit [7:0] stray_tags[$];
 
+  // returns held until the test releases them, and the rays behind their tags
+  localparam longint HELD = 64'd1 << 40;
+  bit l1_held;
+  longint release_next;
+  bit [23:0] tag_ray[256];
+  bit [7:0] warps_requested;
+  bit record_verdicts;
+  longint verdict_at[bit [23:0]];
+
   // link monitors
   bit core_armed;
   bit core_reset_last;
@@ -512,6 +521,7 @@ module ahe_tb;
     total_verdicts++;
     code_tally[code]++;
     if (code == CODE_DEFER) defers_seen++;
+    if (record_verdicts) verdict_at[ray] = cycle;
     if (!pending_hits.exists(ray)) begin
       fail($sformatf("%s verdict for ray %06h, which has no hit in the engine", code_name(code), ray));
     end else begin
@@ -555,9 +565,11 @@ module ahe_tb;
       fail($sformatf("texel request %016h (tag %02h) matches no expected request", data, tag));
     end
     tag_owed[tag] = 1'b1;
+    tag_ray[tag] = data[23:0];
+    warps_requested[tag[6:4]] = 1'b1;
     latency = l1_latency;
     if (l1_jitter > 0) latency += random_below(l1_jitter + 1);
-    l1_owed.push_back('{tag: tag, data: texel_data(data), due: cycle + latency});
+    l1_owed.push_back('{tag: tag, data: texel_data(data), due: l1_held ? HELD : cycle + latency});
   endfunction
 
   // texture l1 returns: in order of due time, or in random order
@@ -1367,7 +1379,9 @@ module ahe_tb;
     longint release_cycle;
     kinds = '{"hit", "verdict", "request", "return"};
 
+    // a copy in each microcode bank, both kept through every core reset
     load_alpha(0);
+    load_alpha(256);
     set_enable(1'b1);
     hit_interval = 1;
     stream_hits = 100000;
@@ -1421,6 +1435,7 @@ module ahe_tb;
     ucode_known[7] = 1'b1;
     verify_instruction(7, "instruction written across a core reset");
     verify_ucode(0, 16, "alpha test after a core reset");
+    verify_ucode(256, 16, "alpha test in the second bank after a core reset");
 
     phase("minimum core reset from idle, with a hit and a read in the first cycle after");
     @(posedge ctl_clk);
@@ -1430,7 +1445,8 @@ module ahe_tb;
     wait_quiet(200, "hit after a minimum core reset");
     check_counters("after a minimum core reset");
 
-    phase("traffic after the resets");
+    phase("traffic after the resets, from the second bank");
+    set_entry_pc(256);
     set_enable(1'b1);
     stream_hits = 4 * lanes;
     wait_quiet(2000, "traffic after the resets");
@@ -1839,6 +1855,10 @@ module ahe_tb;
                       verdict(3'd1, CODE_TERMINATE, CODE_TERMINATE) | (64'd1 << 31)});
     load_program(80, {alu_imm(OP_ADD, 3'd5, 3'd1, 32'd0, 3'd7),
                       branch_reg(3'd0, 3'd0, 9'd81, 3'd3)});
+    // the fetch names the warp in its tag
+    load_program(84, {tex_imm(3'd6, 3'd0, 32'h0000_5100, 1'b0, 3'd3, 1'b1),
+                      alu_imm(OP_ADD, 3'd5, 3'd6, 32'd1, 3'd7),
+                      branch_reg(3'd0, 3'd0, 9'd86, 3'd3)});
     load_program(96, {branch_imm(3'd1, KEY, 9'd99, 3'd7),
                       alu_imm(OP_ADD, 3'd5, 3'd2, 32'd5, 3'd7),
                       verdict(3'd5, CODE_IGNORE, CODE_ACCEPT),
@@ -1892,6 +1912,17 @@ module ahe_tb;
                (case_counts[i] < 0) ? lanes : case_counts[i], KEY,
                (case_keyed[i] == -1) ? lanes : (case_keyed[i] == -2) ? lanes / 2 : case_keyed[i]);
 
+    // Each warp runs the loop for about 300 cycles, longer than eight warps take
+    // to fill, so that every warp is in use at once.
+    phase("step limit 40 on a loop in each of the eight warps");
+    set_entry_pc(84);
+    set_step_limit(40);
+    warps_requested = 8'd0;
+    stream_hits = WARPS * lanes;
+    wait_quiet(4000, "step limit in every warp");
+    check(warps_requested == 8'hFF,
+          $sformatf("the loop ran in warps %08b, not in all eight", warps_requested));
+
     phase("disabled engine");
     set_enable(1'b0);
     hit_interval = 2;
@@ -1901,10 +1932,120 @@ module ahe_tb;
     check_counters("at the end");
   endtask
 
+  // drain order, with every return held until the test releases it
+  task automatic hold_eight_warps();
+    int first;
+    int waited;
+    l1_held = 1'b1;
+    warps_requested = 8'd0;
+    verdict_at.delete();
+    first = total_requests;
+    stream_hits = WARPS * lanes;
+    waited = 0;
+    while (total_requests < first + WARPS * lanes && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(total_requests == first + WARPS * lanes && warps_requested == 8'hFF,
+          $sformatf("%0d requests from warps %08b, expected one from every thread of every warp",
+                    total_requests - first, warps_requested));
+  endtask
+
+  // Presents the held returns of some threads of a warp, one a cycle after those
+  // already released, and gives the cycle of the first.
+  function automatic longint release_returns(int warp, bit [15:0] threads);
+    longint first_due;
+    if (release_next <= cycle) release_next = cycle + 1;
+    first_due = release_next;
+    foreach (l1_owed[i])
+      if (l1_owed[i].due == HELD && l1_owed[i].tag[6:4] == 3'(warp) && threads[l1_owed[i].tag[3:0]]) begin
+        l1_owed[i].due = release_next;
+        release_next++;
+      end
+    return first_due;
+  endfunction
+
+  // cycle of the first or last verdict of a warp whose hits fetched with r0, -1 while one is missing
+  function automatic longint warp_verdict(int warp, bit last);
+    longint found;
+    bit [23:0] ray;
+    found = -1;
+    for (int t = 0; t < lanes; t++) begin
+      ray = tag_ray[{1'b0, 3'(warp), 4'(t)}];
+      if (!verdict_at.exists(ray)) return -1;
+      if (found < 0 || (last ? verdict_at[ray] > found : verdict_at[ray] < found)) found = verdict_at[ray];
+    end
+    return found;
+  endfunction
+
+  task automatic wait_warp_verdicts(int warp, int timeout);
+    for (int waited = 0; waited < timeout && warp_verdict(warp, 1'b1) < 0; waited++) @(posedge core_clk);
+  endtask
+
+  // The drain is held on one warp while the others return all but one texel
+  // each, and one more warp returns all of them. Once the held warp is written,
+  // the complete warp must be drained before any partly returned one.
+  task automatic complete_ahead_of_partial(int first);
+    bit [15:0] all;
+    bit [15:0] last;
+    int complete;
+    longint last_due;
+    phase($sformatf("drain held on warp %0d, partly returned warps, then warp %0d complete", first,
+                    (first + WARPS - 1) % WARPS));
+    all = 16'((1 << lanes) - 1);
+    last = 16'(1 << (lanes - 1));
+    complete = (first + WARPS - 1) % WARPS;
+    hold_eight_warps();
+    void'(release_returns(first, all & ~last));
+    for (int step = 1; step < WARPS - 1; step++) void'(release_returns((first + step) % WARPS, all & ~last));
+    void'(release_returns(complete, all));
+    last_due = release_returns(first, last);
+    wait_cycles(int'(last_due - cycle) + 200);
+    check(warp_verdict(first, 1'b1) >= 0, $sformatf("warp %0d has no verdicts after its last return", first));
+    check(warp_verdict(complete, 1'b1) >= 0,
+          $sformatf("complete warp %0d waits behind a partly returned one", complete));
+    for (int step = 1; step < WARPS - 1; step++) void'(release_returns((first + step) % WARPS, last));
+    l1_held = 1'b0;
+    wait_quiet(2000, "returns after the complete warp");
+  endtask
+
+  // A lone return attaches the idle drain to its warp, which holds the drain
+  // until the rest of its returns are in, so a warp that returns everything in
+  // the meantime gets its verdicts only after that.
+  task automatic lone_return_holds_drain(int thread, int parity);
+    bit [15:0] all;
+    bit [15:0] lone;
+    int held;
+    int other;
+    longint rest_due;
+    phase($sformatf("lone return of thread %0d in warps of parity %0d", thread, parity));
+    all = 16'((1 << lanes) - 1);
+    lone = 16'(1 << thread);
+    hold_eight_warps();
+    for (int couple = 0; couple < WARPS / 2; couple++) begin
+      held = 2 * couple + parity;
+      other = 2 * couple + 1 - parity;
+      void'(release_returns(held, lone));
+      wait_cycles(4);
+      void'(release_returns(other, all));
+      wait_cycles(60);
+      rest_due = release_returns(held, all & ~lone);
+      wait_warp_verdicts(held, 400);
+      wait_warp_verdicts(other, 400);
+      check(warp_verdict(other, 1'b0) > rest_due,
+            $sformatf("warp %0d was drained while the drain held warp %0d for thread %0d (verdict at %0d, rest released at %0d)",
+                      other, held, thread, warp_verdict(other, 1'b0), rest_due));
+    end
+    l1_held = 1'b0;
+    wait_quiet(2000, "lone returns");
+  endtask
+
   // stray and reordered texel returns
   task automatic test_stray();
     int injected;
     load_alpha(0);
+    load_program(160, {tex_imm(3'd5, 3'd0, 32'h00D1_2A00, 1'b0, 3'd3, 1'b1),
+                       verdict(3'd5, CODE_ACCEPT, CODE_IGNORE)});
     set_enable(1'b1);
 
     phase("strays into an idle engine");
@@ -1931,6 +2072,19 @@ module ahe_tb;
     wait_quiet(4000, "reordered returns");
     check_counters("after reordered returns and strays");
     $display("%0d strays injected in traffic", injected);
+
+    // one fetch of r0 per hit, so that each tag gives its ray
+    l1_reorder = 1'b0;
+    l1_latency = 24;
+    l1_jitter = 0;
+    set_entry_pc(160);
+    record_verdicts = 1'b1;
+    complete_ahead_of_partial(0);
+    complete_ahead_of_partial(WARPS - 1);
+    for (int thread = 0; thread < lanes; thread++)
+      for (int parity = 0; parity < 2; parity++) lone_return_holds_drain(thread, parity);
+    record_verdicts = 1'b0;
+    check_counters("after the drain order cases");
   endtask
 
   // warps that start before they are full
@@ -2152,6 +2306,10 @@ module ahe_tb;
     l1_reorder = 1'b0;
     l1_presenting = 1'b0;
     l1_presenting_stray = 1'b0;
+    l1_held = 1'b0;
+    release_next = 0;
+    warps_requested = 8'd0;
+    record_verdicts = 1'b0;
     core_armed = 1'b0;
     core_reset_last = 1'b0;
     core_reset_end_cycle = 0;
