@@ -55,7 +55,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts groute route eco final gds views ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
+.PHONY: synth floorplan place cts groute route eco final gds views views-check views-check-bad ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
 FORCE:
 
 # synthesis
@@ -274,6 +274,38 @@ $(VIEWS)/ahe.gds: $(FINAL)/ahe.gds
 
 views: $(VIEW_FILES)
 
+# the views read back as a new user would, from a shell with an empty home and
+# nothing set but the path, and held to the floorplan, to sign-off's slack of
+# the same layout and, at the pins, to the netlist
+VIEWS_UNDER_CHECK ?= $(VIEWS)
+VIEWS_SIGNOFF ?= build/signoff/views_timing/report.json
+VIEWS_CHECK_WORK = $(VIEW_BUILD)/views_check
+
+views-check: $(VIEW_SLOW_LIB_FILES) $(VIEW_FAST_LIB_FILES)
+	@rm -rf $(VIEWS_CHECK_WORK) && mkdir -p $(VIEWS_CHECK_WORK)
+	env -i HOME=$$(mktemp -d) PATH=/usr/local/bin:/usr/bin:/bin python3 -B -u scripts/check_views.py \
+	  $(VIEWS_UNDER_CHECK) $(VIEWS_CHECK_WORK) $(PLATFORM_HOME) $(FINAL)/ahe.def $(VIEWS_SIGNOFF) \
+	  '$(VIEW_SLOW_LIB_FILES)' '$(VIEW_FAST_LIB_FILES)'
+
+# the same check on views with a constraint file that still sources a helper,
+# and with a traversal pin moved to the east edge, which it must reject
+VIEWS_BAD = $(VIEW_BUILD)/views_bad
+
+views-check-bad:
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/sdc $(VIEWS_BAD)/lef
+	@for view in $(notdir $(VIEW_FILES)); do \
+	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS_BAD)/sdc/$$view; ln -s $(abspath $(VIEWS))/$$view $(VIEWS_BAD)/lef/$$view; done
+	@rm $(VIEWS_BAD)/sdc/ahe_func.sdc $(VIEWS_BAD)/lef/ahe.lef
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS)/ahe_func.sdc; } > $(VIEWS_BAD)/sdc/ahe_func.sdc
+	awk '/^ *SIZE/ { width = $$2 } /^ *PIN hit_valid$$/ { moving = 1 } moving && /^ *RECT/ { west = $$2; $$2 = width - $$4; $$4 = width - west; moving = 0 } { print }' \
+	  $(VIEWS)/ahe.lef > $(VIEWS_BAD)/lef/ahe.lef
+	@! cmp -s $(VIEWS)/ahe.lef $(VIEWS_BAD)/lef/ahe.lef
+	@for case in sdc lef; do \
+	  if $(MAKE) --no-print-directory views-check VIEWS_UNDER_CHECK=$(VIEWS_BAD)/$$case VIEWS_CHECK_WORK=$(VIEWS_BAD)/$$case.work \
+	    > $(VIEWS_BAD)/$$case.log 2>&1; then cat $(VIEWS_BAD)/$$case.log; echo "views check passed the bad $$case view"; exit 1; fi; \
+	  grep '^CHECK .* FAIL' $(VIEWS_BAD)/$$case.log || { cat $(VIEWS_BAD)/$$case.log; echo "views check: no FAIL line for the bad $$case view"; exit 1; }; \
+	done
+	@echo "views check rejected both bad views, as it must"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
