@@ -41,7 +41,7 @@ FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/config.mk flow/columns.tcl flow/outline.tcl flow/pins.tcl flow/scan_cells.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/load_setup.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl
 GROUTE_SCRIPTS =
 ROUTE_SCRIPTS = $(ROUTE_READY_SCRIPT)
 ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl
@@ -85,15 +85,17 @@ $(FLOW_BUILD)/ahe_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 
 floorplan: $(FLOW_BUILD)/ahe_floorplan.odb
 
-# global placement, scan stitching, repair and legal placement
+# global placement, scan stitching and legal placement
+# Timing is first repaired once the tree exists. A hold repair here, under ideal
+# clocks, placed about 1,000 buffers that the built tree did not need.
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.stamp $(PLACE_SCRIPTS),)
 
 $(FLOW_BUILD)/ahe_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/ahe_floorplan.odb
 	@mkdir -p $(FLOW_LOGS)
-	$(FLOW_MAKE) do-place do-3_6_place_repair_timing > $(FLOW_LOGS)/place.log 2>&1 \
+	$(FLOW_MAKE) do-place > $(FLOW_LOGS)/place.log 2>&1 \
 	  || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
-	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/3_place.odb $@
 	cp $(FLOW_RESULTS)/3_place.sdc $(@:.odb=.sdc)
 	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/place_def.log 2>&1
@@ -287,25 +289,28 @@ views-check: $(VIEW_SLOW_LIB_FILES) $(VIEW_FAST_LIB_FILES)
 	  $(VIEWS_UNDER_CHECK) $(VIEWS_CHECK_WORK) $(PLATFORM_HOME) $(FINAL)/ahe.def $(VIEWS_SIGNOFF) \
 	  '$(VIEW_SLOW_LIB_FILES)' '$(VIEW_FAST_LIB_FILES)'
 
-# the same check on views with a constraint file that still sources a helper,
-# and with a traversal pin moved to the east edge, which it must reject
+# the same check on views with the kit's cell library in place of the GDS, a
+# constraint file that still sources the sign-off helper, and hit_valid moved
+# to the east edge of the LEF, each of which it must reject
 VIEWS_BAD = $(VIEW_BUILD)/views_bad
+VIEWS_BAD_CASES = gds sdc lef
 
 views-check-bad:
-	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/sdc $(VIEWS_BAD)/lef
-	@for view in $(notdir $(VIEW_FILES)); do \
-	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS_BAD)/sdc/$$view; ln -s $(abspath $(VIEWS))/$$view $(VIEWS_BAD)/lef/$$view; done
-	@rm $(VIEWS_BAD)/sdc/ahe_func.sdc $(VIEWS_BAD)/lef/ahe.lef
+	@rm -rf $(VIEWS_BAD)
+	@for case in $(VIEWS_BAD_CASES); do mkdir -p $(VIEWS_BAD)/$$case; \
+	  for view in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS))/$$view $(VIEWS_BAD)/$$case/$$view; done; done
+	@rm $(VIEWS_BAD)/gds/ahe.gds $(VIEWS_BAD)/sdc/ahe_func.sdc $(VIEWS_BAD)/lef/ahe.lef
+	ln -s $(PLATFORM_HOME)/gds/asap7sc7p5t_28_R_220121a.gds $(VIEWS_BAD)/gds/ahe.gds
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS)/ahe_func.sdc; } > $(VIEWS_BAD)/sdc/ahe_func.sdc
 	awk '/^ *SIZE/ { width = $$2 } /^ *PIN hit_valid$$/ { moving = 1 } moving && /^ *RECT/ { west = $$2; $$2 = width - $$4; $$4 = width - west; moving = 0 } { print }' \
 	  $(VIEWS)/ahe.lef > $(VIEWS_BAD)/lef/ahe.lef
 	@! cmp -s $(VIEWS)/ahe.lef $(VIEWS_BAD)/lef/ahe.lef
-	@for case in sdc lef; do \
+	@for case in $(VIEWS_BAD_CASES); do \
 	  if $(MAKE) --no-print-directory views-check VIEWS_UNDER_CHECK=$(VIEWS_BAD)/$$case VIEWS_CHECK_WORK=$(VIEWS_BAD)/$$case.work \
 	    > $(VIEWS_BAD)/$$case.log 2>&1; then cat $(VIEWS_BAD)/$$case.log; echo "views check passed the bad $$case view"; exit 1; fi; \
 	  grep '^CHECK .* FAIL' $(VIEWS_BAD)/$$case.log || { cat $(VIEWS_BAD)/$$case.log; echo "views check: no FAIL line for the bad $$case view"; exit 1; }; \
 	done
-	@echo "views check rejected both bad views, as it must"
+	@echo "views check rejected every bad view, as it must"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

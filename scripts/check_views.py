@@ -116,6 +116,34 @@ result("views_files", not missing, f"{len(VIEW_FILES) - len(missing)} of {len(VI
        "every view" + (f", missing {' '.join(missing)}" if missing else ""))
 stop_if_failed()
 
+# die of the routed layout
+head = final_def.open(errors="replace").read(20000)
+die_area = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", head)
+units = re.search(r"UNITS DISTANCE MICRONS (\d+)", head)
+if not die_area or not units:
+    result("views_die", False, f"no die area in {final_def}", "the routed layout's die")
+    stop_if_failed()
+scale = float(units.group(1))
+die_width = (int(die_area.group(3)) - int(die_area.group(1))) / scale
+die_height = (int(die_area.group(4)) - int(die_area.group(2))) / scale
+
+# layout: one top cell on the die
+try:
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(str(views / "ahe.gds"))
+    tops = [(cell.name, cell.dbbox()) for cell in layout.top_cells()]
+except Exception as error:
+    result("views_gds", False, f"not read: {error}", "a GDS that KLayout reads")
+    stop_if_failed()
+names = [name for name, _ in tops]
+box = tops[0][1] if len(tops) == 1 else None
+result("views_gds", names == ["ahe"] and box.left == 0 and box.bottom == 0
+       and abs(box.width() - die_width) <= 0.001 and abs(box.height() - die_height) <= 0.001,
+       f"{len(names)} top cells ({' '.join(names[:3])})" + (f", {box.width():.3f} x {box.height():.3f} um" if box else ""),
+       f"one top cell ahe on the die of {final_def.name}")
+stop_if_failed()
+
 # constraints that stand alone
 for mode in MODES:
     outside = []
@@ -129,14 +157,6 @@ for mode in MODES:
 stop_if_failed()
 
 # abstract against the floorplan
-die_area = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", final_def.read_text(errors="replace")[:20000])
-units = re.search(r"UNITS DISTANCE MICRONS (\d+)", final_def.read_text(errors="replace")[:20000])
-if not die_area or not units:
-    result("views_lef", False, f"no die area in {final_def}", "the routed layout's die")
-    stop_if_failed()
-scale = float(units.group(1))
-die_width = (int(die_area.group(3)) - int(die_area.group(1))) / scale
-die_height = (int(die_area.group(4)) - int(die_area.group(2))) / scale
 netlist_ports = set()
 for line in (views / "ahe.v").read_text(errors="replace").splitlines():
     found = re.match(r"\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*;", line)
