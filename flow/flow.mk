@@ -41,7 +41,7 @@ FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/config.mk flow/columns.tcl flow/outline.tcl flow/pins.tcl flow/scan_cells.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/load_setup.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
 GROUTE_SCRIPTS =
 ROUTE_SCRIPTS = $(ROUTE_READY_SCRIPT)
 ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl
@@ -85,17 +85,15 @@ $(FLOW_BUILD)/ahe_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 
 floorplan: $(FLOW_BUILD)/ahe_floorplan.odb
 
-# global placement, scan stitching and legal placement
-# Timing is first repaired once the tree exists. A hold repair here, under ideal
-# clocks, placed about 1,000 buffers that the built tree did not need.
+# global placement, scan stitching, repair and legal placement
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.stamp $(PLACE_SCRIPTS),)
 
 $(FLOW_BUILD)/ahe_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/ahe_floorplan.odb
 	@mkdir -p $(FLOW_LOGS)
-	$(FLOW_MAKE) do-place > $(FLOW_LOGS)/place.log 2>&1 \
+	$(FLOW_MAKE) do-place do-3_6_place_repair_timing > $(FLOW_LOGS)/place.log 2>&1 \
 	  || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
-	cp $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/3_place.odb $@
 	cp $(FLOW_RESULTS)/3_place.sdc $(@:.odb=.sdc)
 	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/place_def.log 2>&1
