@@ -111,8 +111,10 @@ $(CHECK_POWER)/files.f: $(CHECK_ROUTED_NETLIST) $(CHECK_CELL_MODELS) $(CHECK_BEN
 	  $(abspath $(CHECK_ROUTED_NETLIST)) $(CHECK_BENCH_FILES) $(CURDIR)/tests/power_window_tb.sv > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The cycles, hits and macro selects of the same window go beside each
+# activity file, for the hit rate and the macro power.
 $(CHECK_POWER)/%.saif: $(CHECK_POWER)/files.f $(CHECK_ROUTED_NETLIST) $(CHECK_BENCH_FILES) \
-  $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) tests/power_window_tb.sv scripts/check_vcd_saif.py
+  $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) tests/power_window_tb.sv scripts/check_vcd_saif.py scripts/power_window.py
 	$(call check_simulator,SIM_NETLIST_RUN,power_ratios)
 	cd $(CHECK_POWER) && $(call SIM_NETLIST_RUN,files.f,power_window_tb,+test=$* +vcd=$*.vcd) > $*.log 2>&1 \
 	  || { grep -v warning $*.log | tail -10; exit 1; }
@@ -120,12 +122,29 @@ $(CHECK_POWER)/%.saif: $(CHECK_POWER)/files.f $(CHECK_ROUTED_NETLIST) $(CHECK_BE
 	python3 -B scripts/check_vcd_saif.py $(CHECK_POWER)/$*.vcd \
 	  $$(awk '/^FIGURE window_start_ns/ {print $$3}' $(CHECK_POWER)/$*.log) \
 	  $$(awk '/^FIGURE window_end_ns/ {print $$3}' $(CHECK_POWER)/$*.log) \
-	  $(CHECK_ROUTED_NETLIST) $@
+	  $(CHECK_ROUTED_NETLIST) $@.new
+	python3 -B scripts/power_window.py $(CHECK_POWER)/$*.vcd \
+	  $$(awk '/^FIGURE window_start_ns/ {print $$3}' $(CHECK_POWER)/$*.log) \
+	  $$(awk '/^FIGURE window_end_ns/ {print $$3}' $(CHECK_POWER)/$*.log) \
+	  $(CHECK_ROUTED_NETLIST) $(CHECK_POWER)/$*.window
 	rm -f $(CHECK_POWER)/$*.vcd
+	mv $@.new $@
 
 check-power-ratios: $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_POWER)/$(run).saif)
-	@set -o pipefail; $(CHECK_ENV) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_SDC=$(CHECK_SDC) \
+	@set -o pipefail; $(CHECK_ENV) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_LIMITS=signoff/ahe.limits.toml \
 	  CHECK_SAIFS='$+' $(CHECK_LAYOUT) scripts/check_power_ratios.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1212'
+
+# power breakdown of the final layout for the run record, in a folder of its own
+# The layout goes by its full path, so that make takes it as it stands and
+# never starts the flow to bring it up to date.
+POWER_BUILD = build/power_work
+POWER_DEF = $(CURDIR)/build/flow/final/ahe.def
+
+.PHONY: power-report
+power-report:
+	@mkdir -p $(POWER_BUILD)/power
+	@set -o pipefail; $(MAKE) --no-print-directory check-power-ratios CHECK_BUILD=$(POWER_BUILD) \
+	  CHECK_ROUTED_DEF=$(POWER_DEF) | tee $(POWER_BUILD)/power/report.txt
 
 # every check on its bad input must fail
 CHECK_CASES = tests/cases
