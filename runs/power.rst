@@ -1,0 +1,224 @@
+Power runs on the routed netlist (``l10_regions_released``)
+===========================================================
+
+The full-load, quarter-load and idle runs of the testbench were simulated on the routed netlist of ``l10_regions_released``, the layout that is handed over, with the testbench of commit ``af36121``. The layout was rebuilt from the committed scripts, and its 45,576 standard cells and 14 macros and sign-off's full-load power match the earlier record of that run. The netlist is written from the final DEF without fill, decap and tap cells, and runs with the kit's cell models and no cell delays. Each run dumps every net of the netlist as VCD. The window that the testbench prints for the run is cut out of the dump and written as SAIF on the pins of every cell, and the cycles, the hits taken at the intake and the macro selects of the same window are counted from the dump. The timer reads the final DEF, extracts the routed wires with the kit's RC rules and reports power at the typical corner (TT, 0.70 V, 25 C) in functional mode, with the core clock at 1.176 ns and propagated clocks.
+
+``make power-report`` does all of this in ``build/power_work`` and writes ``report.txt`` there. Every figure below, unless it is marked as sign-off's, comes from that target on ``l10_regions_released``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window (ns)
+     - Cycles
+     - Hits
+     - Cycles a hit
+     - Share of the full rate
+   * - full load (``+test=full_load``)
+     - 763.8 to 1823.4
+     - 901
+     - 384
+     - 2.346
+     - 100%
+   * - quarter load (``+test=quarter_load``)
+     - 2654.8 to 4089.5
+     - 1,220
+     - 130
+     - 9.385
+     - 25.0%
+   * - idle (``+test=idle``)
+     - 599.2 to 2951.2
+     - 2,000
+     - 0
+     - none
+     - 0
+
+The full-load window runs from hit 128 to hit 512 of a stream offered every cycle, with every warp resident and texel fetches in flight. The quarter-load run first measures the full-load rate and then offers hits at four times that interval, in gaps of 9 and 10 cycles, and its window holds 13 warps of 10 hits. The idle window is 2,000 cycles with a program loaded, the engine enabled and no hit offered.
+
+The SAIF gives the activity of 183,574 of the timer's 186,294 pins (98.5%), which is every pin of every standard cell. The other 2,720 are the bus pins of the 14 macros, whose escaped names match no pin. The timer books the switching of the nets that the macros drive to the macros, so it is left out of the standard-cell figures, and the specified macro power stands for it.
+
+Standard cells
+--------------
+
+The cells fall into four classes:
+
+- Sequential cells are the timer's sequential group, the 8,825 flip-flops.
+- The clock network is the 935 cells traced from the clock ports through buffers, inverters and clock gates. These are 100 clock gates and 835 clock-tree buffers, control-clock delay cells and macro clock drivers. Their sum by instance must equal the timer's clock group, or the check stops.
+- Hold buffers are the 5,926 cells that the timing repair names ``hold<N>`` (1,020 at placement, the rest after the clock tree and at global route). Each is checked to be a ``BUFx2`` or ``BUFx4`` outside the clock network. They are summed by instance and taken out of the timer's combinational group.
+- Combinational cells are the rest of that group, which holds the logic, the repair and port buffers, and the tie cells.
+
+.. list-table:: Standard-cell power at TT (mW)
+   :header-rows: 1
+
+   * - Run
+     - Sequential
+     - Combinational
+     - Clock network
+     - Hold buffers
+     - Standard cells
+   * - full load
+     - 5.432
+     - 6.649
+     - 2.817
+     - 1.195
+     - 16.093
+   * - quarter load
+     - 1.627
+     - 1.469
+     - 1.266
+     - 0.289
+     - 4.650
+   * - idle
+     - 0.030
+     - 0.030
+     - 0.088
+     - 0.009
+     - 0.157
+
+Of the clock network, the clock gates take 0.157, 0.095 and 0.005 mW in the three runs, and the buffers and inverters the rest. In the idle run the root gate is closed, so only the trunk to the gates and the few ungated registers see the clock.
+
+Macros
+------
+
+The specification gives 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``. These are read as the power of a macro that is selected in every cycle. A macro counts as selected in a cycle when its clock pin rises with its chip enable (``ce_in``), or its read or write enable (``ren_in``, ``wen_in``), high, and each macro takes its figure times its share of selected cycles in the window. The selects are counted rather than taken as always on, because the engine keeps every select low in the idle run and disables the context macros of idle lane pairs, and a figure that ignores this would put 18.4 mW into an idle block that makes no access. The always-on sum is given as well, since sign-off adds the whole figure for every macro. The specified figures have no leakage part, so macro leakage counts as zero in the idle run. The kit's macro views are typical-only and carry placeholder power, so every macro figure is an estimate.
+
+.. list-table:: Macro power (estimate)
+   :header-rows: 1
+
+   * - Run
+     - 64x64 selected, mean of 12
+     - 256x64 selected, mean of 2
+     - By selects (mW)
+     - Always on (mW)
+   * - full load
+     - 90.1%
+     - 34.5%
+     - 14.347
+     - 18.4
+   * - quarter load
+     - 29.2%
+     - 8.5%
+     - 4.548
+     - 18.4
+   * - idle
+     - 0
+     - 0
+     - 0
+     - 18.4
+
+Only microcode bank 0 holds the program in these runs, so the 256x64 mean is that of one macro at 69% and one at 0.
+
+Totals and ratios
+-----------------
+
+.. list-table:: Power at TT (mW)
+   :header-rows: 1
+
+   * - Run
+     - Standard cells
+     - Macros by selects (estimate)
+     - Total (estimate)
+     - Total with macros always on (estimate)
+     - Standard cells against full load
+     - Limit
+   * - full load
+     - 16.093
+     - 14.347
+     - 30.440
+     - 34.493
+     - 100%
+     - none
+   * - quarter load
+     - 4.650
+     - 4.548
+     - 9.198
+     - 23.050
+     - 28.9%
+     - 40%
+   * - idle
+     - 0.157
+     - 0
+     - 0.157
+     - 18.557
+     - 1.0%
+     - 15%
+
+::
+
+   CHECK power_ratios PASS full 16.093 mW, quarter 4.650 mW, idle 0.157 mW, quarter 28.9%, idle 1.0% (limit idle 15%, quarter 40% of full load)
+
+Before the quarter-load run was set to a quarter of the measured full rate, it offered a hit every 12 cycles, which is 19.6% of the full rate at 10 lanes. The same target on the same layout, with the testbench of commit ``253f33a``, read a lower ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quarter-load run
+     - Cycles a hit
+     - Standard cells (mW)
+     - Against full load
+   * - a hit every 12 cycles
+     - 12.0
+     - 3.860
+     - 24.0%
+   * - a quarter of the full rate
+     - 9.385
+     - 4.650
+     - 28.9%
+
+Full-load power in the drop analysis
+------------------------------------
+
+Sign-off's power check runs ``+test=full_load`` on the final netlist over the whole run, since the configuration sets no window, and adds the whole specified figure for every macro. Its ``power_mw`` is the full-load figure of the drop analysis. The locked limit of 2.4% on that figure stands for the specification's 3% at 1.25 times full load, since static drop is linear in current. A run of power and drop alone (``signoff run signoff/ahe.toml --only power`` and ``--only ir``) on ``l10_regions_released`` gave:
+
+::
+
+   PASS  power        4 of 4 items passed, 403 s
+   figures: power_mw=29.935
+   PASS  ir           2 of 2 items passed, 478 s
+   drop/VDD  2.099 % (at most 2.4), 14.7 mV at g_pair[0].u_pair.u_context_a.u_macro (36.611, 96.864)
+   drop/VSS  2.2139 % (at most 2.4), 15.5 mV at u_texel.u_stage_even.u_macro (172.724, 96.864)
+
+Of the 29.935 mW, 18.613 mW is macro power (the specified 18.4 mW and the nets that the macros drive) and 11.32 mW is standard cells, averaged over 2,322 ns from reset through program load, the sustained stream and its drain. In the sustained window the standard cells draw 16.09 mW, so the whole-run figure understates full load. A second run of drop alone, with ``from_ns = "window_start_ns"`` and ``to_ns = "window_end_ns"`` added to a copy of the configuration's ``[power]`` table, timed the same window:
+
+::
+
+   FAIL  ir           0 of 2 items passed, 636 s
+           fail drop/VDD: 2.4016 % (at most 2.4), 16.8 mV at g_pair[0].u_pair.u_context_a.u_macro (36.611, 96.864)
+           fail drop/VSS: 2.4154 % (at most 2.4), 16.9 mV at u_texel.u_stage_even.u_macro (172.724, 96.864)
+
+.. list-table:: Static drop at the full-load figure (estimate)
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - VDD
+     - VSS
+     - At 1.25 times, worse rail
+   * - whole ``full_load`` run
+     - 29.935
+     - 2.099%
+     - 2.214%
+     - 2.77%
+   * - sustained window
+     - 35.07
+     - 2.402%
+     - 2.415%
+     - 3.02%, over the 3% limit
+
+The window's power is the sum of sign-off's own per-instance file (16.67 mW) and the 18.4 mW that it adds for the macros. With the full load taken as the testbench's sustained run, as the specification defines it, the drop misses its limit on both rails, by 0.02 points on VSS. The miss rests on every macro at its whole figure, which the selects of the window do not reach (14.35 mW by selects), and on typical-only macro views. Sign-off passes because its workload averages over the whole run. Bounding its power window to the testbench's figures would make it judge the sustained load.
+
+Not measured
+------------
+
+- Glitch power, since the activity comes from a simulation without cell delays.
+- Power at the slow and fast corners; every figure is at TT.
+- The macros' own power beyond the specified figures, including their leakage in the idle run, and the switching of the nets that they drive.
+- Scan shift, and program loads over AXI4-Lite outside the windows.
+
+Refreshing this record
+----------------------
+
+When the layout changes, ``make power-report`` runs the three simulations again on the netlist of the new final DEF and rewrites ``build/power_work/power/report.txt``, from which the tables above are copied with the new run's name. The sign-off figures come from ``signoff run signoff/ahe.toml --only ir -j 4 --out build/signoff/power_work``, which runs the power check on the way, and the window run from the same command on the configuration with the two ``[power]`` keys.
