@@ -402,6 +402,26 @@ Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``. They shift wh
 Power
 -----
 
-The block has one supply pair on M9, fed from bumps on a 48 um grid. The static drop within the block is held to 2.4% at full-load power, which is 3% at 1.25 times full load. The idle and quarter-load power figures of the routed netlist are in the run records, as shares of full-load power.
+The block has one supply pair on M9, fed from bumps on a 48 um grid. The table gives the power of the routed netlist of ``l10_regions_released`` at the typical corner, from the activity of each run's window. Each macro takes its specified power times the share of cycles in which it is selected, and no select asserts when the engine is idle. Figures that include macros are estimates, since the macro views are typical-only.
 
-The power figures of the routed netlist in the idle, quarter-load and full-load runs, and the static IR-drop result, are in ``runs/power.rst``.
+.. list-table:: Power at TT
+   :header-rows: 1
+
+   * - Run
+     - Standard cells
+     - Macros
+     - Total
+   * - full load
+     - 16.1 mW
+     - 14.3 mW
+     - 30.4 mW
+   * - a quarter of the full hit rate
+     - 4.65 mW (28.9% of full load)
+     - 4.55 mW
+     - 9.20 mW
+   * - idle
+     - 0.16 mW (1.0% of full load)
+     - 0
+     - 0.16 mW
+
+The static drop within the block is held to 2.4% at sign-off's full-load power of 29.9 mW, which stands for 3% at 1.25 times full load. That figure averages the whole full-load run, with all 14 macros at their specified power. Over the sustained window with all macros on, the block draws 35.1 mW and the drop reaches 2.42%, which is 0.02 points over the allowance at 1.25 times. The split by cell class and the drop runs are in ``runs/power.rst``.
