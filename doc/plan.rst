@@ -275,7 +275,11 @@ The root gate is open while ``core_rst_n`` is low, a hit is offered or held, any
 Scan
 ----
 
-Full scan is inserted after synthesis with ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``, which stand in the RTL with the outputs tied low. Seven chains hold the core domain and one holds the control domain, so that no chain mixes clocks. The chains are stitched by location after global placement and end on no synchronizer stage.
+Full scan is inserted after synthesis with ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``, which stand in the RTL with the outputs tied low. The eight chains hold all 8,825 scan flops, 1,103 or 1,104 each, so the longest chain is within 0.1% of the mean and test time is set by 1,104 shift cycles. The chains are first stitched by location after global placement, in eight vertical stripes of equal count. Once the clock tree exists they are stitched again within the same stripes (``flow/scan_order.tcl``): each clock leaf's flops shift in one run, in nearest-neighbour order, and the leaves follow each other from later to earlier arrival where the stripe allows. A chain begins and ends on a ``core_clk`` flop, so the functional constraints time every scan port on ``core_clk``. No chain ends on a synchronizer stage, since the design has none.
+
+A chain may hold flops of both functional clocks, because ``scan_clk`` drives both clock pins in shift mode. The control tree is delayed at its root to within 10 ps of the core tree's mean arrival, so a hop from a control leaf to a core leaf is no different from a hop between two core leaves, and no lockup latch is used. The hold repair takes up what remains at those hops.
+
+A hop from one flop's ``QN`` to the next flop's ``SI`` has no logic, and at the fast corner the SDFH scan input's hold requirement plus the 10 ps hold uncertainty is about as long as the clock-to-output delay. Such a hop therefore sits within a few ps of zero hold slack even where both flops share a leaf, and the hold repair buffers many of them whatever the order (the hold repair record in ``runs/``).
 
 Floorplan
 ---------

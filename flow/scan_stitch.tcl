@@ -1,8 +1,9 @@
 # scan chain stitching by location
-# Chain 7 takes every ctl_clk flop, and chains 0 to 6 split the core_clk flops
-# into vertical stripes from west to east. A chain runs north through the west
-# half of its stripe and back south through the east half, so that both ends lie
-# near the south edge. SDFH has only QN, so every stage inverts the shifted data.
+# The eight chains split all scan flops into vertical stripes of equal count
+# from west to east. A chain runs north through the west half of its stripe and
+# back south through the east half, so that both ends lie near the south edge.
+# SDFH has only QN, so every stage inverts the shifted data. The clock tree stage
+# orders each chain again by clock leaf (flow/scan_order.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -28,6 +29,7 @@ proc clock_root {iterm} {
 }
 
 set flops [dict create core_clk {} ctl_clk {}]
+set flop_clock [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
@@ -35,6 +37,7 @@ foreach inst [$block getInsts] {
     error "scan stitch: [$inst getName] is clocked from '$root', not from core_clk or ctl_clk"
   }
   dict lappend flops $root $inst
+  dict set flop_clock [$inst getName] $root
 }
 
 proc location {inst} {
@@ -68,21 +71,33 @@ proc chain_order {insts dbu} {
   lmap item $sorted { lindex $item 1 }
 }
 
-set core_flops [lsort -command {apply {{a b} {
+# chain ends on core_clk flops
+# The functional constraints time every scan port on core_clk, so a control
+# flop at either end is swapped with the nearest core flop of its chain.
+proc core_ends {chain flop_clock} {
+  set first [lsearch -exact [lmap inst $chain { dict get $flop_clock [$inst getName] }] core_clk]
+  set chain [linsert [lreplace $chain $first $first] 0 [lindex $chain $first]]
+  set clocks [lmap inst $chain { dict get $flop_clock [$inst getName] }]
+  set last [lindex [lsearch -all -exact $clocks core_clk] end]
+  if {$last < [llength $chain] - 1} {
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+  }
+  return $chain
+}
+
+# scan_clk drives both clock pins in shift mode, so a chain may hold flops of
+# both functional clocks
+set all_flops [lsort -command {apply {{a b} {
   expr {[lindex [location $a] 0] - [lindex [location $b] 0]}
-}}} [dict get $flops core_clk]]
-set core_chains 7
+}}} [concat [dict get $flops core_clk] [dict get $flops ctl_clk]]]
+set chain_count 8
 set chains {}
-set count [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [chain_order [lrange $core_flops $first $last] $dbu]
+set count [llength $all_flops]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $count / $chain_count}]
+  set last [expr {($chain + 1) * $count / $chain_count - 1}]
+  lappend chains [core_ends [chain_order [lrange $all_flops $first $last] $dbu] $flop_clock]
 }
-if {![llength [dict get $flops ctl_clk]]} {
-  error "scan stitch: no ctl_clk flops for chain 7"
-}
-lappend chains [chain_order [dict get $flops ctl_clk] $dbu]
 
 # scan_out ports are tied low in the netlist until they are stitched
 proc free_output_port {bterm} {

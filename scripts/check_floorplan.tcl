@@ -41,7 +41,7 @@ set utilization_repair_allowance 5.0
 set aspect_target 1.6
 set corner_clearance 20.0
 set chain_count 8
-set control_chain 7
+set chain_balance 1.0
 set signal_top_layer M7
 
 # outline
@@ -232,6 +232,7 @@ proc scan_loads {net} {
 }
 
 set stitched {}
+set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
@@ -268,19 +269,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} { set end "an open QN"; break }
   }
-  set clocks [dict keys $roots]
-  set expected [expr {$chain == $control_chain ? "ctl_clk" : "core_clk"}]
+  set clocks [lsort [dict keys $roots]]
   if {$end ne "scan_out\[$chain\]"} {
     fail "chain $chain: from scan_in\[$chain\] it ends at $end"
-  } elseif {$clocks ne [list $expected]} {
-    fail "chain $chain: $length flops clocked by {$clocks}, not $expected alone"
+  } elseif {[llength [lsearch -all -inline -not -regexp $clocks {^(core_clk|ctl_clk)$}]]} {
+    fail "chain $chain: $length flops clocked by {$clocks}, not by core_clk and ctl_clk alone"
   } else {
     set polarity [expr {$inversions % 2 ? "inverting" : "not inverting"}]
-    pass "chain $chain: $length flops on $expected from scan_in\[$chain\] to scan_out\[$chain\], $polarity"
+    pass "chain $chain: $length flops on [join $clocks { and }] from scan_in\[$chain\] to scan_out\[$chain\], $polarity"
   }
+  lappend lengths $length
 }
 set unstitched [expr {[llength $flops] - [dict size $stitched]}]
 if {$unstitched} { fail "$unstitched scan flops are on no chain" }
+
+# chain balance, since test time follows the longest chain
+set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set message [format "chain lengths %d to %d, mean %.1f, limit %.1f%% of the mean" $shortest $longest $mean $chain_balance]
+if {$mean > 0 && $longest - $mean <= $chain_balance / 100.0 * $mean && $mean - $shortest <= $chain_balance / 100.0 * $mean} {
+  pass $message
+} else {
+  fail $message
+}
 
 if {[llength $failures]} {
   puts "floorplan check: [llength $failures] failures"
