@@ -71,10 +71,22 @@ puts [format "control tree: %d delay cells, core mean %.1f ps, control mean %.1f
 
 # macro clock branches
 # The macros' typical views ask for 50 ps of hold at the fast corner, which a
-# register launching on the same edge cannot give, and their input paths have
-# setup slack to spare. Each macro gate drives its macros through a short chain
-# of delay cells that ends 30 to 40 ps ahead of the registers feeding them.
-set macro_lead 35.0
+# register launching on the same edge cannot give. Each macro gate drives its
+# macros through a short chain of delay cells that ends ahead of the registers
+# feeding them. The lead is 80 ps at the slow corner, about 45 ps at the fast
+# one, where the inputs' setup slack allows it, and never less than 35 ps. The
+# microcode address comes from the warp select in one cycle, so those macros
+# keep 60 ps of setup slack on their inputs.
+set lead_limit 80.0
+set lead_floor 35.0
+set lead_setup_reserve 60.0
+proc input_setup_slack {cells} {
+  set slacks [lmap pin [get_pins -of_objects $cells -filter "direction == input && is_clock == 0"] {
+    set slack [get_property $pin slack_max]
+    expr {[string is double -strict $slack] ? $slack : [continue]}
+  }]
+  tcl::mathfunc::min {*}$slacks
+}
 proc input_register_arrival {cells} {
   set inputs [get_pins -of_objects $cells -filter "direction == input && is_clock == 0"]
   set arrivals {}
@@ -154,6 +166,7 @@ dict for {gate_name loads} $macro_clock_loads {
   set gate [$block findInst $gate_name]
   set net [[$gate findITerm GCLK] getNet]
   set macros [get_cells [lsort -unique [lmap iterm $loads { [$iterm getInst] getName }]]]
+  set macro_lead [expr {max($lead_floor, min($lead_limit, [input_setup_slack $macros] - $lead_setup_reserve))}]
   set target [expr {[input_register_arrival $macros] - $macro_lead}]
   set box [[lindex $loads 0] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu - 5.0}] [expr {double([$box yCenter]) / $dbu}]]
@@ -198,9 +211,12 @@ dict for {gate_name loads} $macro_clock_loads {
     detailed_placement
     estimate_parasitics -placement
   }
-  puts [format "macro clocks: %s drives %d pins through %d cells at %.1f ps, target %.1f ps" \
-    $gate_name [llength $loads] $cells [latest_arrival $loads] $target]
+  puts [format "macro clocks: %s drives %d pins through %d cells at %.1f ps, target %.1f ps, lead %.1f ps" \
+    $gate_name [llength $loads] $cells [latest_arrival $loads] $target $macro_lead]
 }
+
+source $::env(FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
 
 # repair and legalize
 repair_timing_helper

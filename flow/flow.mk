@@ -27,9 +27,11 @@ CI_FAST_LIB_FILES = $(call corner_libs,FF)
 
 # cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and scan flops and clock gates come only from the
-# scan swap and the RTL. The platform sets this list itself, so it must be
-# passed on the command line.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+# scan swap and the RTL. The weak xp cells are kept out, except the HB delay
+# cells, which give hold repair two to three times a BUFx2's delay in one cell.
+# The platform sets this list itself, so it must be passed on the command line.
+DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+  X*xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 # The stock flow's goals read each other's results without saying so, so they
 # run one at a time even under make -j.
@@ -40,8 +42,8 @@ FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/columns.tcl flow/outline.tcl flow/pins.tcl flow/scan_cells.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/load_setup.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl
 GROUTE_SCRIPTS =
 ROUTE_SCRIPTS = $(ROUTE_READY_SCRIPT)
 ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl
@@ -55,7 +57,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts groute route eco final gds views views-check views-check-bad ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
+.PHONY: synth floorplan place cts groute route eco final gds views views-check views-check-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-unbalanced flow-clean FORCE
 FORCE:
 
 # synthesis
@@ -85,15 +87,17 @@ $(FLOW_BUILD)/ahe_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 
 floorplan: $(FLOW_BUILD)/ahe_floorplan.odb
 
-# global placement, scan stitching, repair and legal placement
+# global placement, scan stitching and legal placement
+# Timing is first repaired once the tree exists. A hold repair here, under ideal
+# clocks, placed about 1,000 buffers that the built tree did not need.
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.stamp $(PLACE_SCRIPTS),)
 
 $(FLOW_BUILD)/ahe_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/ahe_floorplan.odb
 	@mkdir -p $(FLOW_LOGS)
-	$(FLOW_MAKE) do-place do-3_6_place_repair_timing > $(FLOW_LOGS)/place.log 2>&1 \
+	$(FLOW_MAKE) do-place > $(FLOW_LOGS)/place.log 2>&1 \
 	  || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
-	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/3_place.odb $@
 	cp $(FLOW_RESULTS)/3_place.sdc $(@:.odb=.sdc)
 	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/place_def.log 2>&1
@@ -320,7 +324,7 @@ ci-flow: $(FLOW_BUILD)/ahe_place.odb
 	  $(LAYOUT_CMD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_checks.log 2>&1 \
 	  || { grep -E '^FAIL|checks:' $(FLOW_LOGS)/ci_checks.log; exit 1; }
 	grep -E '^tns|^wns|^worst|^cells|checks:' $(FLOW_LOGS)/ci_checks.log
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-unbalanced
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(FLOW_BUILD)/ahe_place.odb
@@ -337,3 +341,13 @@ check-floorplan-bad:
 	  echo "floorplan check passed a broken layout"; exit 1; fi
 	grep -E '^FAIL|check:' $(FLOW_LOGS)/check_floorplan_bad.log
 	@echo "floorplan check rejected the broken layout, as it must"
+
+# the same check on eight sound chains of unequal length, which it must reject
+# for their balance alone
+check-floorplan-unbalanced:
+	@mkdir -p $(FLOW_LOGS)
+	@if CHECK_DEF=tests/cases/scan_unbalanced/ahe_unbalanced.def CHECK_CONFIG=flow/config.mk \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_unbalanced.log 2>&1; then \
+	  echo "floorplan check passed unbalanced chains"; exit 1; fi
+	grep -E '^FAIL chain lengths' $(FLOW_LOGS)/check_floorplan_unbalanced.log
+	@echo "floorplan check rejected the unbalanced chains, as it must"
