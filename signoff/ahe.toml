@@ -45,7 +45,12 @@ names = ["axi_wstrb"]
 reason = "every register is written whole, so the write strobes are accepted and ignored"
 
 [power]
+# Full load is the bench's sustained stream, so power and drop are read over the
+# window that the full_load test prints, without its reset, program load and
+# drain.
 workload = "test=full_load"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 # Each bump of the 48 um grid (first at 24, 24 um, VDD where column and row
 # add up to an even number) feeds the M9 strap of its net beside the bump line,
 # taken at five points over the 16 um pad. The points follow the die of the
