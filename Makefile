@@ -61,3 +61,15 @@ layout-image: $(PICTURE_OBJECTS) scripts/layout_image.py
 
 clock-image: $(PICTURE_OBJECTS) scripts/layout_image.py
 	python3 -B scripts/layout_image.py --clock $< runs/ahe_clock_tree.png
+
+# hold buffers of a routed layout by the class of their worst path, at the fast
+# corner with the flow's constraints
+HOLD_CLASSES_DEF ?= build/flow/final/ahe.def
+HOLD_CLASSES_OUT ?= build/hold/classes.log
+
+.PHONY: hold-classes
+hold-classes: $(HOLD_CLASSES_DEF) scripts/hold_classes.tcl
+	@mkdir -p $(dir $(HOLD_CLASSES_OUT))
+	$(CHECK_ENV) CHECK_DEF=$< CHECK_SDC=constraints/ahe_flow.sdc HOLD_CORNER=FF \
+	  $(CHECK_LAYOUT) scripts/hold_classes.tcl > $(HOLD_CLASSES_OUT) 2>&1 || { tail -5 $(HOLD_CLASSES_OUT); exit 1; }
+	sed -n '/^hold buffers/,$$p' $(HOLD_CLASSES_OUT)
