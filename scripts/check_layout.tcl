@@ -30,8 +30,16 @@ proc load_parasitics {} {
     return "spef"
   }
   # the extractor's result reaches the timer only through a SPEF
+  # The technology LEF gives the cuts no resistance, so they are taken from the
+  # kit's RC settings, as sign-off takes them. Without them the latest clock
+  # sink read 11 ps early.
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
+      set channel [open $platform/setRC.tcl]
+      foreach {line layer kohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $channel]] {
+        [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+      }
+      close $channel
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform/rcx_patterns.rules
       close [file tempfile spef .spef]
