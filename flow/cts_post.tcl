@@ -219,6 +219,7 @@ source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 
 # repair and legalize
+unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

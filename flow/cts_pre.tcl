@@ -95,4 +95,9 @@ foreach inst [$block getInsts] {
 }
 puts "macro gates: [llength $::macro_gates] gates clock only macros"
 
+# tree buffers without the delay cells
+# The HB delay cells are free for hold repair, and the tree builder would take
+# them too, which added 40 ps of insertion. They are freed again after the tree.
+set_dont_use [get_lib_cells */HB*]
+
 detailed_placement
