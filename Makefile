@@ -26,7 +26,8 @@ ci-early: ci-flow macro-views
 ci: ci-signoff ci-early equiv check-reset-x check-idle-selects
 
 # the whole sign-off of the routed layout, then the proof of the routed netlist
-# against the RTL and the own checks on it
+# against the RTL, the own checks on it, the hand-off views read back and the
+# power runs
 # The own checks run whatever sign-off finds, and the target fails if either does.
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_ARGS ?=
@@ -39,6 +40,8 @@ signoff: gds views macro-views
 	  $(MAKE) --no-print-directory equiv EQUIV_DB=build/flow/final/ahe.odb EQUIV_DIR=build/flow/equiv_final || status=1; \
 	  $(MAKE) --no-print-directory checks $(SIGNOFF_CHECKS) || status=1; \
 	  $(MAKE) --no-print-directory checks-selftest $(SIGNOFF_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory views-check views-check-bad VIEWS_SIGNOFF=$(SIGNOFF_OUT)/report.json || status=1; \
+	  $(MAKE) --no-print-directory power-report || status=1; \
 	  exit $$status
 
 # pictures of the routed layout, committed in runs/ with the run they show:
