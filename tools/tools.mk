@@ -19,9 +19,11 @@ SIM_NETLIST_RUN = $(SIM_EXE) sim --threads 4 --seed 1 -nospecify -f $(1) --top $
 
 # clock tree options of the tree builder
 # -max_skew bounds the skew between registers, tree and routing reserve
-# together, which it would otherwise spend on setup.
+# together, which it would otherwise spend on setup. Leaf clusters of 16 sinks
+# within 20 um keep the leaf buffers' delay down: clusters of 24 within 25 um
+# put the latest register at 354 ps, over the 350 ps limit.
 CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -max_sink_slew 80 \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 25
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20
 
 # readiness of a global route for detailed routing, from the router's log
 ROUTE_READY_SCRIPT = tools/route_ready.py
