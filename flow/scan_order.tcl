@@ -153,7 +153,7 @@ proc flop_sequence {group from} {
   return $ordered
 }
 
-# chain head and tail nets through the port buffers
+# chain head, through the port buffer
 proc head_net {index} {
   set net [[$::scan_block findBTerm "scan_in\[$index\]"] getNet]
   while {1} {
@@ -164,32 +164,21 @@ proc head_net {index} {
   return $net
 }
 
-# A port that a flop drives straight, on its functional net, gets a buffer of
-# its own, since its new driver is another flop.
+# chain tail
+# Each scan_out port gets a new driver of its own. The old path to the port may
+# run through a repair buffer that also feeds functional loads, and such a
+# buffer must keep its input. The old port buffer is removed below once it has
+# no load.
 proc tail_input {index} {
   set bterm [$::scan_block findBTerm "scan_out\[$index\]"]
-  set net [$bterm getNet]
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![is_repeater [$driver getInst]]} {
-      set port_net [odb::dbNet_create $::scan_block "scan_out_net_$index"]
-      $bterm disconnect
-      $bterm connect $port_net
-      set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-      set buffer [odb::dbInst_create $::scan_block $master "scan_out_drive_$index"]
-      [$buffer findITerm Y] connect $port_net
-      set box [$bterm getBBox]
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-      return [$buffer findITerm A]
-    }
-    set input [[$driver getInst] findITerm A]
-    set source [driver_of [$input getNet]]
-    if {$source ne "" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
-      return $input
-    }
-    set net [$input getNet]
-  }
+  set port_net [odb::dbNet_create $::scan_block "scan_out_net_$index"]
+  $bterm disconnect
+  $bterm connect $port_net
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $::scan_block $master "scan_out_drive_$index"]
+  [$buffer findITerm Y] connect $port_net
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
 }
 
 # rewiring
