@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Viburnum-AHE is delivered as one hardened block, ``ahe``, for the ray-tracing unit. These notes give what the unit around it must provide and what it can rely on. The interface specification gives the behaviour at every port. Every figure below is of the routed layout ``l10_regions_released``, the one that is handed over, and names the check or record that measured it.
+Viburnum-AHE is delivered as one hardened block, ``ahe``, for the ray-tracing unit. These notes give what the unit around it must provide and what it can rely on. The interface specification gives the behaviour at every port. Every figure below is of the routed layout ``l10_scan_by_leaf``, the one that is handed over, and names the check or record that measured it. The only exception is the power of the three testbench runs under Power, which is still that of the previous layout, ``l10_regions_released``.
 
 Views
 -----
@@ -39,16 +39,16 @@ Each Liberty view is written in a session with its own corner alone loaded, from
 
 The SPEF is extracted by the open extractor with the kit's cut resistances, as in sign-off. ASAP7 has one set of extraction rules, so the two SPEF files are the same.
 
-The kit's clock gates make the clock arc depend on the enables, and OpenSTA then passes no clock edge through a gate whose test enable is held at 1. In shift mode every register behind a gate then has no clock, and the timer read the views of ``l10_regions_released`` at 9,390 ps of setup slack and 238 ps of hold slack at SS, where sign-off gives 6,418 and 14.2 ps. ``make views`` writes copies of the kit's sequential Liberty files without that condition into ``build/flow/gate_liberty/``, and the block must be timed with these in place of the kit's own.
+The kit's clock gates make the clock arc depend on the enables, and OpenSTA then passes no clock edge through a gate whose test enable is held at 1. In shift mode every register behind a gate then has no clock, and the timer reads shift mode thousands of picoseconds too optimistic (``runs/views.rst`` gives the figures). ``make views`` writes copies of the kit's sequential Liberty files without that condition into ``build/flow/gate_liberty/``, and the block must be timed with these in place of the kit's own.
 
 ``make views-check`` reads the views back in a shell with an empty home folder and fails where they disagree with the floorplan, with sign-off's slack of the same layout (by more than 2 ps) or with the netlist at the pins (a Liberty view more than 1 ps better or 15 ps worse). The run and its figures are in ``runs/views.rst``.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 178.035 by 112.082 um (19,954.5 um\ :sup:`2`) of class BLOCK, with its origin at the lower-left corner. Every signal pin is a 0.024 by 0.084 um shape on the edge. The block uses M1 to M9 over its whole area, so the LEF blocks all nine layers over the outline and nothing can be routed across the block.
+The block is a rectangle of 178.035 by 112.082 um (19,954.5 um\ :sup:`2`) of class BLOCK, with its origin at the lower-left corner. Every signal pin is a 0.024 by 0.084 um shape on the edge. The pins are placed within their regions of the edge after the first global placement, so their spans can move when the placement changes. Against ``l10_regions_released``, the outline, the pin counts, layers and edges, and the AXI, clock and reset pins of ``l10_scan_by_leaf`` are unchanged, and the spans of the traversal, texel and scan pins have moved. The block uses M1 to M9 over its whole area, so the LEF blocks all nine layers over the outline and nothing can be routed across the block.
 
-.. list-table:: Pins (LEF of ``l10_regions_released``)
+.. list-table:: Pins (LEF of ``l10_scan_by_leaf``)
    :header-rows: 1
 
    * - Ports
@@ -60,22 +60,22 @@ The block is a rectangle of 178.035 by 112.082 um (19,954.5 um\ :sup:`2`) of cla
      - 146
      - west
      - M4
-     - y = 1.25 to 98.33
+     - y = 1.25 to 100.15
    * - ``vrd_*``
      - 28
      - west
      - M4
-     - y = 1.34 to 78.17
+     - y = 4.32 to 83.35
    * - ``tex_req_*``
      - 74
      - east
      - M4
-     - y = 1.15 to 52.06
+     - y = 30.62 to 52.06
    * - ``tex_rsp_*``
      - 74
      - east
      - M4
-     - y = 13.82 to 50.71
+     - y = 10.75 to 51.58
    * - ``axi_*``
      - 114
      - south
@@ -85,7 +85,7 @@ The block is a rectangle of 178.035 by 112.082 um (19,954.5 um\ :sup:`2`) of cla
      - 17
      - south
      - M5
-     - x = 7.20 to 19.61
+     - x = 8.16 to 19.61
    * - ``ctl_rst_n``, ``core_rst_n``
      - 2
      - south
@@ -100,9 +100,9 @@ The block is a rectangle of 178.035 by 112.082 um (19,954.5 um\ :sup:`2`) of cla
 Supplies
 --------
 
-``VDD`` and ``VSS`` are block pins on M9 alone, 14 straps of each net, 1.6 um wide, that run north to south from y = 1.071 to 110.979 um. Each VDD strap lies 1.0 um east of a VSS strap, and the pairs repeat every 12 um. M8 carries straps of the same pattern from west to east inside the block, which are not pins.
+``VDD`` and ``VSS`` are block pins on M9 alone, 14 straps of each net, 1.6 um wide, that run north to south from y = 1.071 to 110.979 um. Each VDD strap lies 1.0 um east of a VSS strap, and the pairs repeat every 12 um. M8 carries straps of the same pattern from west to east inside the block, which are not pins. The straps of ``l10_scan_by_leaf`` are unchanged from ``l10_regions_released``.
 
-.. list-table:: M9 supply straps (LEF of ``l10_regions_released``)
+.. list-table:: M9 supply straps (LEF of ``l10_scan_by_leaf``)
    :header-rows: 1
 
    * - Net
@@ -143,7 +143,7 @@ Clocks
 
 Each clock pin drives its own tree. The insertion delay and skew are within the limits of the specification (Clock tree).
 
-.. list-table:: Clock trees as built (``make check-clock-tree`` on ``l10_regions_released``, SS with the late derate)
+.. list-table:: Clock trees as built (``make check-clock-tree`` on ``l10_scan_by_leaf``, SS with the late derate)
    :header-rows: 1
 
    * - Pin
@@ -153,23 +153,23 @@ Each clock pin drives its own tree. The insertion delay and skew are within the 
      - Skew between registers
    * - ``core_clk``
      - 8,663 registers, 14 macros
-     - 278.9 ps
-     - 324.1 ps
-     - 45.1 ps
+     - 273.8 ps
+     - 334.2 ps
+     - 60.4 ps
    * - ``ctl_clk``
      - 162 registers
-     - 310.6 ps
-     - 312.5 ps
-     - 1.9 ps
+     - 303.9 ps
+     - 306.5 ps
+     - 2.5 ps
 
-Sign-off puts the mean arrival at the core registers at 297 ps (``runs/l10_release.rst``), and the port budgets count from that mean. The Liberty views give the insertion as the clock-tree arcs of each clock pin, for a sharp edge from 234 to 310 ps at SS and from 155 to 202 ps at FF on ``core_clk``, and from 278 to 295 ps and from 152 to 162 ps on ``ctl_clk``. A level above balances its own tree to these figures.
+Sign-off's clock check on ``l10_scan_by_leaf`` puts the mean arrival at SS at 288 ps for the core registers and at 286 ps for the control registers, and reads 56 ps of skew. The port budgets count from these means. The Liberty views give the insertion as the clock-tree arcs of each clock pin, for a sharp edge from 195 to 310 ps at SS and from 130 to 199 ps at FF on ``core_clk``, and from 275 to 287 ps and from 165 to 172 ps on ``ctl_clk``. A level above balances its own tree to these figures.
 
 Port timing
 -----------
 
-The port budgets of the specification (Timing budgets) count from the mean clock arrival at the registers. At the pins, the Liberty views give the figures below, with the clock edge taken at the clock pin and no uncertainty. An input must settle the setup time before the capturing edge and stay for the hold time after it. An output changes no earlier than the minimum clock-to-output delay after the launching edge and settles by the maximum. Each row gives its worst pin. ``ctl_rst_n`` is launched on ``ctl_clk`` and captured on ``core_clk``. Every other row stays on its own clock.
+The port budgets of the specification (Timing budgets) count from the mean clock arrival at the registers. At the pins, the Liberty views give the figures below, with the clock edge taken at the clock pin and no uncertainty. An input must settle the setup time before the capturing edge and stay for the hold time after it. An output changes no earlier than the minimum clock-to-output delay after the launching edge and settles by the maximum. Each row gives its worst pin. ``ctl_rst_n`` is launched on ``ctl_clk`` and captured on ``core_clk``. Every other row stays on its own clock. Every scan chain begins and ends on a ``core_clk`` flop, so every scan pin is timed on ``core_clk``.
 
-.. list-table:: Inputs (Liberty views of ``l10_regions_released``, ps)
+.. list-table:: Inputs (Liberty views of ``l10_scan_by_leaf``, ps)
    :header-rows: 1
 
    * - Ports
@@ -180,48 +180,42 @@ The port budgets of the specification (Timing budgets) count from the mean clock
      - Hold at FF
    * - ``hit_valid``, ``hit_data``, ``vrd_ready``
      - ``core_clk``
-     - 223.0
-     - 226.1
-     - 130.5
-     - 156.6
+     - 282.5
+     - 213.9
+     - 142.5
+     - 137.7
    * - ``tex_req_ready``, ``tex_rsp_*``
      - ``core_clk``
-     - 90.0
-     - 222.5
-     - 44.8
-     - 151.8
+     - 128.6
+     - 176.2
+     - 71.3
+     - 127.1
    * - ``axi_*``
      - ``ctl_clk``
-     - 3.5
-     - 238.2
-     - 4.2
-     - 131.9
+     - 77.7
+     - 217.1
+     - 28.8
+     - 137.1
    * - ``core_rst_n``
      - ``core_clk``
-     - 224.0
-     - 217.4
-     - 128.5
-     - 137.9
+     - 253.3
+     - 187.9
+     - 127.7
+     - 128.0
    * - ``ctl_rst_n``
      - ``core_clk``
-     - 100.1
-     - 199.9
-     - 65.0
-     - 120.0
-   * - ``scan_en``, ``scan_in[6:0]``
+     - 103.9
+     - 180.0
+     - 59.6
+     - 105.1
+   * - ``scan_en``, ``scan_in[7:0]``
      - ``core_clk``
-     - -121.5
-     - 245.5
-     - -86.3
-     - 153.7
-   * - ``scan_in[7]``
-     - ``ctl_clk``
-     - -142.3
-     - 222.4
-     - -78.6
-     - 123.4
+     - -14.3
+     - 215.2
+     - -45.2
+     - 140.1
 
-.. list-table:: Outputs, clock-to-output delay (Liberty views of ``l10_regions_released``, ps)
+.. list-table:: Outputs, clock-to-output delay (Liberty views of ``l10_scan_by_leaf``, ps)
    :header-rows: 1
 
    * - Ports
@@ -232,43 +226,37 @@ The port budgets of the specification (Timing budgets) count from the mean clock
      - Minimum at FF
    * - ``hit_ready``, ``vrd_valid``, ``vrd_data``
      - ``core_clk``
-     - 533.5
-     - 349.4
-     - 302.8
-     - 215.4
+     - 525.0
+     - 361.5
+     - 286.6
+     - 215.6
    * - ``tex_req_valid``, ``tex_req_data``, ``tex_req_tag``, ``tex_rsp_ready``
      - ``core_clk``
-     - 590.8
-     - 374.6
-     - 354.9
-     - 223.7
+     - 667.8
+     - 379.2
+     - 370.8
+     - 216.3
    * - ``axi_*``
      - ``ctl_clk``
-     - 461.9
-     - 375.4
-     - 245.8
-     - 203.7
-   * - ``scan_out[6:0]``
+     - 516.9
+     - 373.6
+     - 285.6
+     - 216.5
+   * - ``scan_out[7:0]``
      - ``core_clk``
-     - 682.8
-     - 363.8
-     - 402.3
-     - 221.7
-   * - ``scan_out[7]``
-     - ``ctl_clk``
-     - 513.9
-     - 433.6
-     - 271.0
-     - 233.3
+     - 491.3
+     - 363.3
+     - 305.3
+     - 216.0
 
-The Liberty views agree with the netlist and its parasitics within 1 ps at every row, except the setup of ``hit_valid``, which they read 13.8 ps worse at SS and 7.9 ps worse at FF, and the hold of the AXI inputs, which they read 4.1 and 3.6 ps worse.
+The Liberty views agree with the netlist and its parasitics within 1 ps at every row, except at the traversal inputs, whose hold they read 7.4 ps worse at SS and 3.7 ps worse at FF and whose setup they read 4.5 ps worse at FF, and the hold of the AXI inputs at FF, which they read 3.8 ps worse.
 
 Hold at the ports
 -----------------
 
-With the constraints of the views (a minimum delay of 0 at every port against the mean arrival, 10 ps of uncertainty, 5% derates), the port paths keep the hold slack below. The block's worst hold slack lies inside it, 4.5 ps at FF and 14.2 ps at SS in both modes, as sign-off reads it. A level that times the block flat, with its own clock tree ahead of the pins, should expect a few picoseconds less, and must keep the skew of its tree between the two clock pins within that.
+With the constraints of the views (a minimum delay of 0 at every port against the mean arrival, 10 ps of uncertainty, 5% derates), the port paths keep the hold slack below. The block's worst hold slack lies inside it, 13.7 ps at FF and 31.3 ps at SS in both modes, as sign-off reads it. A level that times the block flat, with its own clock tree ahead of the pins, should expect a few picoseconds less, and must keep the skew of its tree between the two clock pins within that.
 
-.. list-table:: Worst hold slack at the ports in functional mode (views of ``l10_regions_released``, ``make views-check``, ps)
+.. list-table:: Worst hold slack at the ports in functional mode (views of ``l10_scan_by_leaf``, ``make views-check``, ps)
    :header-rows: 1
 
    * - Ports
@@ -277,42 +265,37 @@ With the constraints of the views (a minimum delay of 0 at every port against th
      - Outputs at SS
      - Outputs at FF
    * - ``hit_*``, ``vrd_*``
-     - 38.3
-     - 8.9
-     - 70.5
-     - 33.0
+     - 49.9
+     - 22.3
+     - 92.9
+     - 43.3
    * - ``tex_*``
-     - 40.5
-     - 14.7
-     - 95.7
-     - 41.2
+     - 75.4
+     - 26.8
+     - 110.5
+     - 44.2
    * - ``axi_*``
-     - 23.7
-     - 8.8
-     - 101.1
-     - 48.2
+     - 38.4
+     - 15.5
+     - 101.3
+     - 48.6
    * - ``core_rst_n``
-     - 47.8
-     - 28.1
+     - 68.4
+     - 28.3
      - none
      - none
    * - ``ctl_rst_n``
-     - 57.7
-     - 17.0
+     - 73.7
+     - 43.6
      - none
      - none
-   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
-     - 34.5
-     - 17.8
-     - 84.9
-     - 39.2
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - 39.1
-     - 15.5
-     - 159.6
-     - 77.9
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 51.5
+     - 21.0
+     - 94.5
+     - 43.6
 
-In shift mode the worst port hold slack is 8.8 ps, on the traversal inputs at FF, and 20.8 ps on the AXI outputs at FF.
+In shift mode the worst port hold slack is 21.0 ps, on ``scan_en`` and the scan inputs at FF, and the worst output keeps 42.9 ps, on the AXI outputs at FF.
 
 Resets
 ------
@@ -353,58 +336,77 @@ Programs
 
 Software writes a program while ``ENABLE`` is clear and ``STATUS.BUSY`` is clear, one instruction as two writes (``UCODE_LO`` and then ``UCODE_HI``), and then sets ``ENTRY_PC``, ``STEP_LIMIT`` and ``ENABLE``. Microcode survives a core reset. A program must give every instruction a stall count that meets the dependency rule of the interface specification, and must put a ``WAIT`` between a fetch and the first read of its data. The reference model in ``tb/`` reports programs that break either rule.
 
-Power
 Scan
 ----
 
-Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``. They shift while ``scan_en`` is high and both clock pins carry the 100 MHz scan clock. ``scan_en`` must be low in functional operation. Each stage passes its inverted output to the next scan input, so a chain of an odd number of flops returns its data inverted. Chain 7 holds the control-domain flops and is timed on ``ctl_clk`` in functional mode. The chains are stitched by location after placement, so the table below is copied from the stitch report of the layout flow (``scan_chains.txt`` among its reports) and must be copied again whenever the layout is rebuilt. In shift mode sign-off reads 6,418 ps of setup slack and 4.5 ps of hold slack.
+Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``. They shift while ``scan_en`` is high and both clock pins carry the 100 MHz scan clock. ``scan_en`` must be low in functional operation. Each stage passes its inverted output to the next scan input, so a chain of an odd number of flops returns its data inverted. The 8,825 flops of both clocks are split into chains of 1,103 or 1,104, so a chain may hold control flops among core flops, and every chain begins and ends on a ``core_clk`` flop. Every scan port is therefore timed on ``core_clk`` in functional mode (Port timing). The chains are stitched by location after placement and stitched again by clock leaf once the clock tree exists, so the table below is copied from the stitch report of the layout flow (``scan_chains.txt`` among its reports) and must be copied again whenever the layout is rebuilt. In shift mode sign-off reads 6,368 ps of setup slack and 13.7 ps of hold slack.
 
-.. list-table:: Scan chains (stitch report of ``l10_regions_released``)
+.. list-table:: Scan chains (stitch report of ``l10_scan_by_leaf``)
    :header-rows: 1
 
    * - Chain
-     - Domain
      - Flops
+     - Control flops among them
      - At ``scan_out``
    * - 0
-     - core
-     - 1,237
+     - 1,103
+     - 0
      - inverted
    * - 1
-     - core
-     - 1,238
-     - as shifted in
+     - 1,103
+     - 0
+     - inverted
    * - 2
-     - core
-     - 1,237
+     - 1,103
+     - 0
      - inverted
    * - 3
-     - core
-     - 1,238
-     - as shifted in
+     - 1,103
+     - 63
+     - inverted
    * - 4
-     - core
-     - 1,237
+     - 1,103
+     - 57
      - inverted
    * - 5
-     - core
-     - 1,238
-     - as shifted in
+     - 1,103
+     - 42
+     - inverted
    * - 6
-     - core
-     - 1,238
-     - as shifted in
+     - 1,103
+     - 0
+     - inverted
    * - 7
-     - control
-     - 162
+     - 1,104
+     - 0
      - as shifted in
+
+The scan shift simulation through every chain (``make check-scan-shift``) did not run on ``l10_scan_by_leaf``. Its netlist reader stops at the ``assign`` statements that join each ``scan_out`` port to the driver that the second stitch gives it.
 
 Power
 -----
 
-The block has one supply pair on M9, fed from bumps on a 48 um grid. The table gives the power of the routed netlist of ``l10_regions_released`` at the typical corner, from the activity of each run's window. Each macro takes its specified power times the share of cycles in which it is selected, and no select asserts when the engine is idle. Figures that include macros are estimates, since the macro views are typical-only.
+The block has one supply pair on M9, fed from bumps on a 48 um grid. Sign-off reads power and static drop over the sustained window of the full-load run (763.8 to 1823.4 ns), which ``signoff/ahe.toml`` sets in its ``[power]`` table, at the typical corner, and adds the whole specified figure for every macro. On ``l10_scan_by_leaf`` it gives 34.32 mW, of which 18.70 mW is macro power and 15.62 mW standard cells. The locked limit of 2.4% on that figure stands for the specification's 3% at 1.25 times full load, since static drop is linear in current. Figures that include macros are estimates, since the macro views are typical-only.
 
-.. list-table:: Power at TT
+.. list-table:: Static drop within the block at sign-off's full-load power (``l10_scan_by_leaf``, estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst point
+     - At 1.25 times
+   * - ``VDD``
+     - 2.34% (16.4 mV)
+     - ``g_pair[0].u_pair.u_context_a.u_macro``
+     - 2.92%
+   * - ``VSS``
+     - 2.31% (16.2 mV)
+     - ``u_texel.u_stage_even.u_macro``
+     - 2.89%
+
+The table below gives the power of the routed netlist at the typical corner, from the activity of each testbench run's window. Each macro takes its specified power times the share of cycles in which it is selected, and no select asserts when the engine is idle. On ``l10_scan_by_leaf`` the netlist passed the full-load run, but the conversion of its activity stopped at the same ``assign`` statements as the scan shift simulation, and no figure was produced. The table is therefore that of ``l10_regions_released``.
+
+.. list-table:: Power at TT (``make power-report`` on ``l10_regions_released``)
    :header-rows: 1
 
    * - Run
@@ -424,4 +426,4 @@ The block has one supply pair on M9, fed from bumps on a 48 um grid. The table g
      - 0
      - 0.16 mW
 
-The static drop within the block is held to 2.4% at sign-off's full-load power of 29.9 mW, which stands for 3% at 1.25 times full load. That figure averages the whole full-load run, with all 14 macros at their specified power. Over the sustained window with all macros on, the block draws 35.1 mW and the drop reaches 2.42%, which is 0.02 points over the allowance at 1.25 times. The split by cell class and the drop runs are in ``runs/power.rst``.
+The split by cell class, the macro selects and the drop runs are in ``runs/power.rst``.
