@@ -1,15 +1,20 @@
-Hand-off views read back (``l10_regions_released``)
-===================================================
+Hand-off views read back (``l10_scan_by_leaf``)
+===============================================
 
-The views of the routed layout ``l10_regions_released``, rebuilt on this machine, were written by ``make views`` and read back by ``make views-check`` as a new user would read them: from a shell started by ``env -i`` with an empty home folder and the standard path alone, with nothing but the kit's files and the views. A sign-off run of slack alone on the rebuilt layout (``signoff run signoff/ahe.toml --only slack -j 4 --out build/signoff/views_timing``) gave the recorded figures again, so it is the layout that was signed off.
+The views of the routed layout ``l10_scan_by_leaf`` were written by ``make views`` and read back by ``make views-check``, both within ``make signoff``, as a new user would read them: from a shell started by ``env -i`` with an empty home folder and the standard path alone, with nothing but the kit's files and the views. The check compares them with the report of the full sign-off of the same layout (``build/signoff/full/report.json``), whose inputs hold the hash of the final DEF that the views were written from. That sign-off passed:
 
 ::
 
-   PASS  slack        36 of 36 items passed, 479 s
-   figures: period_ns=1.176 setup_slack_ns=0.055466 hold_slack_ns=0.004469
+   PASS  slack        36 of 36 items passed, 281 s
+   figures: ... period_ns=1.176 setup_slack_ns=0.044333 hold_slack_ns=0.013688 ...
+   SIGNOFF PASS ahe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rules that write and check the views were set on the previous layout, ``l10_regions_released``, and its figures are kept below as the before.
 
 Views as the rule first wrote them
 ----------------------------------
+
+These faults were found on ``l10_regions_released``, against a sign-off run of slack alone on it (``signoff run signoff/ahe.toml --only slack -j 4 --out build/signoff/views_timing``), which gave 55.5 ps of setup slack and 4.5 ps of hold slack.
 
 The rule already wrote each corner's Liberty view in a session of its own, from ``constraints/ahe_views.sdc``, which sets no port driver, and its SDC files sourced nothing. Read back, the netlist, SPEF and SDC missed sign-off's setup slack by up to 9.3 ps, and the timer with the kit's own libraries lost most of shift mode.
 
@@ -26,7 +31,7 @@ The SDC files were written before the parasitics were read, with the slow corner
 
 The rule now drops the library name from ``set_driving_cell``, so that each corner takes its own driver.
 
-.. list-table:: Slack read back from the netlist, SPEF and SDC of the views (ps), against sign-off
+.. list-table:: Slack read back from the netlist, SPEF and SDC of the views of ``l10_regions_released`` (ps), against sign-off
    :header-rows: 1
 
    * - Mode and corner
@@ -50,45 +55,103 @@ The rule now drops the library name from ``set_driving_cell``, so that each corn
      - 6,632.5 / 4.5
      - 6,632.4 / 4.5
 
-The old views are read here with the copies of the sequential libraries. The worst paths read back are sign-off's own. In functional mode setup at SS ends in the multiply-accumulate of lane 1 in pair 1 (``g_lane[1].u_lane.a[10]`` to ``partial_high[23]``), and hold at FF runs from ``u_sequencer.r_mask[9]`` to ``u_sequencer.pc[38]`` in both modes. In shift mode setup at SS runs from ``core_rst_n`` to ``u_texel.u_queue.out_data[36]``, a port path, which is why the choice of reference register shows there.
+The old views are read here with the copies of the sequential libraries. The worst paths read back were sign-off's own. In functional mode setup at SS ended in the multiply-accumulate of lane 1 in pair 1 (``g_lane[1].u_lane.a[10]`` to ``partial_high[23]``), and hold at FF ran from ``u_sequencer.r_mask[9]`` to ``u_sequencer.pc[38]`` in both modes. In shift mode setup at SS ran from ``core_rst_n`` to ``u_texel.u_queue.out_data[36]``, a port path, which is why the choice of reference register showed there.
+
+The views of ``l10_scan_by_leaf``
+---------------------------------
+
+The same rules read the new layout within 0.3 ps of sign-off in every mode and corner:
+
+.. list-table:: Slack read back from the views (ps), against sign-off of the same layout
+   :header-rows: 1
+
+   * - Mode and corner
+     - ``l10_regions_released``, views / sign-off, setup and hold
+     - ``l10_scan_by_leaf``, views / sign-off, setup and hold
+   * - func, SS
+     - 55.5 / 55.5 and 14.2 / 14.2
+     - 44.0 / 44.3 and 31.3 / 31.3
+   * - func, FF
+     - 253.0 / 252.7 and 4.5 / 4.5
+     - 237.6 / 237.4 and 13.7 / 13.7
+   * - shift, SS
+     - 6,418.0 / 6,417.5 and 14.2 / 14.2
+     - 6,368.0 / 6,367.9 and 31.3 / 31.3
+   * - shift, FF
+     - 6,632.5 / 6,632.4 and 4.5 / 4.5
+     - 6,629.9 / 6,630.1 and 13.7 / 13.7
+
+Setup at SS is now a port path in both modes, from ``hit_valid`` to ``u_intake.hit_count[30]``. Hold at FF runs from ``g_pair[0].u_pair.e1_rd[0]`` to ``g_pair[0].u_pair.g_lane[1].u_lane.b[31]`` in both modes, and hold at SS from ``g_pair[1].u_pair.g_lane[1].u_lane.partial_high[13]`` to ``u_ctl.holding[12]``. Against the before, hold gained 9.2 ps at FF and 17.1 ps at SS, and setup at SS lost 11.2 ps in functional mode.
+
+Every scan chain of ``l10_scan_by_leaf`` begins and ends on a ``core_clk`` flop, and the functional constraints time every scan pin on ``core_clk``. The view's own SDC follows, and the check reads ``scan_in[7]`` and ``scan_out[7]`` from ``core_clk`` to ``core_clk``:
+
+::
+
+   VIEWS port func fast scan_control in setup 512.0 hold 34.8 from core_clk to core_clk
+   VIEWS port func fast scan_control out setup 524.6 hold 90.8 from core_clk to core_clk
+
+The ports step of the check, which times the pins with no budget, still sets ``scan_in[7]`` and ``scan_out[7]`` against ``ctl_clk`` as for the old chain of control flops, and reads the input from ``ctl_clk`` to ``core_clk`` and the output from ``core_clk`` to ``ctl_clk``. Both clocks rise together at the pins and the paths between them are timed at the core period, so these figures equal a reading against ``core_clk``, and the integration notes fold them into the rows of the other scan pins.
 
 Liberty views against the netlist
 ---------------------------------
 
-The check times the ports against the clock pins twice at each corner, once on the netlist with its SPEF and once on the Liberty view inside a wrapper, with the clocks, case analysis, loads and derates of the functional SDC and no port budget. The first comparison read every output 5% better on the Liberty view, 25 ps at SS on the traversal outputs. The Liberty views hold the block's derates in their setup and hold checks and give clock-to-output delays without derate, so a level above must apply its cell-delay derate to the ``ahe`` cell as to any other cell. The check now applies the global derates in both sessions. The integration notes state the rule.
+The check times the ports against the clock pins twice at each corner, once on the netlist with its SPEF and once on the Liberty view inside a wrapper, with the clocks, case analysis, loads and derates of the functional SDC and no port budget. On ``l10_regions_released`` the first comparison read every output 5% better on the Liberty view, 25 ps at SS on the traversal outputs. The Liberty views hold the block's derates in their setup and hold checks and give clock-to-output delays without derate, so a level above must apply its cell-delay derate to the ``ahe`` cell as to any other cell. The check now applies the global derates in both sessions. The integration notes state the rule.
 
-Every interface then agreed within 1 ps but two, where the Liberty view is the more pessimistic:
+Every interface then agrees within 1 ps but two, the traversal and AXI inputs, where the Liberty view is the more pessimistic:
 
 .. list-table:: Port slack with no budget, netlist against Liberty view (ps)
    :header-rows: 1
 
    * - Ports and check
+     - Layout
      - Netlist at SS
      - Liberty at SS
      - Netlist at FF
      - Liberty at FF
-   * - traversal inputs, setup (``hit_valid``)
+   * - traversal inputs, setup
+     - ``l10_regions_released``
      - 966.8
      - 953.0
      - 1,053.4
      - 1,045.5
+   * - traversal inputs, setup
+     - ``l10_scan_by_leaf``
+     - 893.4
+     - 893.5
+     - 1,038.0
+     - 1,033.5
+   * - traversal inputs, hold
+     - ``l10_scan_by_leaf``
+     - -206.5
+     - -213.9
+     - -134.0
+     - -137.7
    * - AXI inputs, hold
+     - ``l10_regions_released``
      - -234.1
      - -238.2
      - -128.3
      - -131.9
+   * - AXI inputs, hold
+     - ``l10_scan_by_leaf``
+     - -217.1
+     - -217.1
+     - -133.3
+     - -137.1
    * - traversal outputs, setup
-     - 642.8
-     - 642.5
-     - 873.4
-     - 873.2
+     - ``l10_scan_by_leaf``
+     - 651.2
+     - 651.0
+     - 889.6
+     - 889.4
    * - texel inputs, setup
-     - 1,085.9
-     - 1,086.0
-     - 1,131.2
-     - 1,131.2
+     - ``l10_scan_by_leaf``
+     - 1,047.4
+     - 1,047.4
+     - 1,104.7
+     - 1,104.7
 
-The check allows a Liberty view to be 1 ps better or 15 ps worse than the netlist at each interface. A fast view that carried the slow corner's clock-to-output, or a view written with a driver on the clock pins, would be far better than the netlist at hold and fail it.
+The check allows a Liberty view to be 1 ps better or 15 ps worse than the netlist at each interface. The largest gap on ``l10_scan_by_leaf`` is 7.4 ps, on the hold of the traversal inputs at SS. A fast view that carried the slow corner's clock-to-output, or a view written with a driver on the clock pins, would be far better than the netlist at hold and fail it.
 
 The check on the final views
 ----------------------------
@@ -100,27 +163,28 @@ The check on the final views
    CHECK views_sdc func PASS no outside file (limit the file alone)
    CHECK views_sdc shift PASS no outside file (limit the file alone)
    CHECK views_lef PASS 178.035 x 112.082 um, 457 signal pins on M4 M5 on their sides, VDD 14 and VSS 14 straps on M9, M1 to M9 blocked
-   CHECK views_timing PASS 8 slacks within the tolerance (limit 2.0 ps of sign-off's in build/signoff/views_timing/report.json)
+   CHECK views_timing PASS 8 slacks within the tolerance (limit 2.0 ps of sign-off's in build/signoff/full/report.json)
    CHECK views_liberty PASS 48 port slacks agree (limit the Liberty view's slack at the pins 1.0 ps better to 15.0 ps worse than the netlist's)
 
-The LEF is held to the routed DEF's die, to the pin sides of the floorplan (traversal west, texel east, AXI south, clocks, resets and scan pins on the south edge within 20 um of the west edge), to M1 to M7 for signals and M8 and M9 for supplies, and to blockages on M1 to M9 over the whole block. ``make views-check-bad`` gave each part a bad view, and each failed:
+The LEF is held to the routed DEF's die, to the pin sides of the floorplan (traversal west, texel east, AXI south, clocks, resets and scan pins on the south edge within 20 um of the west edge), to M1 to M7 for signals and M8 and M9 for supplies, and to blockages on M1 to M9 over the whole block. The outline, pin counts and sides and the supply straps are those of ``l10_regions_released``. ``make views-check-bad`` gave each part a bad view, and each failed:
 
 ::
 
    CHECK views_gds FAIL 212 top cells (OA331x2_ASAP7_75t_R NOR2xp33_ASAP7_75t_R OAI22x1_ASAP7_75t_R) (limit one top cell ahe on the die of ahe.def)
    CHECK views_sdc func FAIL line 1: source /opt/signoff/sdc.tcl (limit the file alone)
-   CHECK views_lef FAIL hit_valid at (177.95, 1.63) on ['east'], not west (limit die of ahe.def, sides of the floorplan, signals on M1 to M7, supplies on M8 and M9)
+   CHECK views_lef FAIL hit_valid at (177.95, 4.42) on ['east'], not west (limit die of ahe.def, sides of the floorplan, signals on M1 to M7, supplies on M8 and M9)
    views check rejected every bad view, as it must
 
-A whole ``make views`` took 1 minute 40 seconds, and ``make views-check`` 3 minutes, with two sessions of two threads at a time.
+``make views`` took about a minute on ``l10_scan_by_leaf``, and ``make views-check`` about three and a half minutes, with two sessions of two threads at a time.
 
-Not checked
------------
+Failed and not checked
+----------------------
 
+- The GDS view of ``l10_scan_by_leaf`` is stale. ``build/flow/views/ahe.gds`` still held the GDS of the build before it (68,271,098 bytes), and ``make signoff`` did not copy the rewritten ``build/flow/final/ahe.gds`` of the new layout (68,367,164 bytes). The final GDS is a target without a recipe of its own in ``flow/flow.mk``, so make keeps the time it read before the final DEF was rebuilt and takes the copy in the views as up to date. ``views_gds`` reads only the top cell and the outline, which are the same in both, and passed. Sign-off's DRC and LVS read ``build/flow/final/ahe.gds`` and are not affected.
 - No level above exists, so no router has reached the pins from outside, no flat timing across the hierarchy has been run with these views, and the clock-tree arcs of the Liberty views have not been balanced against another tree.
 - The LEF carries no antenna figures, and none were checked. The GDS is read for its top cell and outline alone, and its DRC and LVS are sign-off's.
 - The Liberty views are of functional mode only, and no typical-corner views are written.
 - The two SPEF files are one extraction, since ASAP7 has one set of rules.
-- ``make views-check`` is not part of CI, because it needs the routed layout and a sign-off run of slack on it.
-- The timing sessions find 51 drivers without parasitics. Each drives no load: the unread ``axi_wstrb`` inputs, eight tie cells, unused carry outputs of the adders, and two clock leaf buffers below the root gate (``clkbuf_leaf_3__0132_`` and ``clkbuf_leaf_4__0132_``) that clock nothing.
-- The flow's ECO extraction (``flow/extract.tcl``) and the clock-tree check extract without the kit's cut resistances. On this layout that extraction read setup at SS 4.2 ps better and hold 3.2 ps worse than sign-off, and its effect on the clock-tree check's insertion and skew was not measured.
+- ``make views-check`` is not part of CI, because it needs the routed layout and a sign-off report of it. ``make signoff`` runs it after sign-off.
+- The timing sessions find 55 drivers without parasitics on ``l10_scan_by_leaf``, each of which drives no load: the four unread ``axi_wstrb`` inputs, eight tie cells, 37 unused carry outputs of the adders, and six ``INVx1`` repair inverters (``rebuffer645``, ``rebuffer646``, ``rebuffer647``, ``rebuffer1973``, ``rebuffer1976`` and ``rebuffer4022``) whose outputs have no load. The two clock leaf buffers that clocked nothing on ``l10_regions_released`` are gone.
+- The flow's ECO extraction (``flow/extract.tcl``) still extracts without the kit's cut resistances. On ``l10_regions_released`` that extraction read setup at SS 4.2 ps better and hold 3.2 ps worse than sign-off. The clock-tree check now takes the cut resistances, and its 334.2 ps to the latest sink of ``l10_scan_by_leaf`` is read with them.
