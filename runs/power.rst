@@ -1,12 +1,39 @@
-Power runs on the routed netlist (``l10_regions_released``)
-===========================================================
+Power runs and full-load drop (``l10_scan_by_leaf``)
+=====================================================
 
-The full-load, quarter-load and idle runs of the testbench were simulated on the routed netlist of ``l10_regions_released``, the layout that is handed over, with the testbench of commit ``af36121``. The layout was rebuilt from the committed scripts, and its 45,576 standard cells and 14 macros and sign-off's full-load power match the earlier record of that run. The netlist is written from the final DEF without fill, decap and tap cells, and runs with the kit's cell models and no cell delays. Each run dumps every net of the netlist as VCD. The window that the testbench prints for the run is cut out of the dump and written as SAIF on the pins of every cell, and the cycles, the hits taken at the intake and the macro selects of the same window are counted from the dump. The timer reads the final DEF, extracts the routed wires with the kit's RC rules and reports power at the typical corner (TT, 0.70 V, 25 C) in functional mode, with the core clock at 1.176 ns and propagated clocks.
+Sign-off reads the power and static drop of ``l10_scan_by_leaf``, the layout that is handed over, over the sustained window of the full-load run, and both pass. The three testbench runs of ``make power-report`` did not complete on it, so the split by cell class, the macro selects and the power ratios below are still those of ``l10_regions_released``, the layout handed over before it.
 
-``make power-report`` does all of this in ``build/power_work`` and writes ``report.txt`` there. Every figure below, unless it is marked as sign-off's, comes from that target on ``l10_regions_released``.
+Power runs on ``l10_scan_by_leaf``
+----------------------------------
+
+``make signoff`` ran ``make power-report`` after the sign-off. The netlist written from the final DEF passed the full-load run of the testbench in the same window as before:
+
+::
+
+   FIGURE cycles_per_hit 2.346
+   FIGURE window_start_ns 763.812
+   FIGURE window_end_ns 1823.388
+   SUMMARY full_load: 6069 checks, 576 hits, 576 verdicts (306 accept, 270 ignore, 0 terminate, 0 defer), 1152 texel requests, 1152 returns, 0 stray returns, 0 transfers dropped by resets, 0 failures
+   BENCH PASS
+
+The conversion of the dump to pin activity then stopped:
+
+::
+
+   build/power_work/netlist/routed.v: assign statements are not followed
+   make[2]: *** [scripts/checks.mk:121: build/power_work/power/full_load.saif] Error 1
+
+The scan chains of ``l10_scan_by_leaf`` are stitched again once the clock tree exists, and each ``scan_out`` port gets a new driver on a net of its own (``scan_out_net_0`` to ``scan_out_net_7``). The netlist writer joins each port to that net with an ``assign`` statement, and the netlist reader of the project's checks (``scripts/check_netlist.py``) refuses such statements. No activity file, cell split or ratio was written, and the quarter-load and idle runs did not start. In the same run the scan shift simulation of ``make checks`` stopped on the same statements, and so did the power-ratio case of ``make checks-selftest`` before it reached the check that it tests.
+
+Power runs on ``l10_regions_released``
+--------------------------------------
+
+The full-load, quarter-load and idle runs of the testbench were simulated on the routed netlist of ``l10_regions_released`` with the testbench of commit ``af36121``. The layout was rebuilt from the committed scripts, and its 45,576 standard cells and 14 macros and sign-off's full-load power match the earlier record of that run. The netlist is written from the final DEF without fill, decap and tap cells, and runs with the kit's cell models and no cell delays. Each run dumps every net of the netlist as VCD. The window that the testbench prints for the run is cut out of the dump and written as SAIF on the pins of every cell, and the cycles, the hits taken at the intake and the macro selects of the same window are counted from the dump. The timer reads the final DEF, extracts the routed wires with the kit's RC rules and reports power at the typical corner (TT, 0.70 V, 25 C) in functional mode, with the core clock at 1.176 ns and propagated clocks.
+
+``make power-report`` does all of this in ``build/power_work`` and writes ``report.txt`` there. Every figure from here to the drop analysis comes from that target on ``l10_regions_released``.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +68,7 @@ The full-load window runs from hit 128 to hit 512 of a stream offered every cycl
 The SAIF gives the activity of 183,574 of the timer's 186,294 pins (98.5%), which is every pin of every standard cell. The other 2,720 are the bus pins of the 14 macros, whose escaped names match no pin. The timer books the switching of the nets that the macros drive to the macros, so it is left out of the standard-cell figures, and the specified macro power stands for it.
 
 Standard cells
---------------
+~~~~~~~~~~~~~~
 
 The cells fall into four classes:
 
@@ -81,7 +108,7 @@ The cells fall into four classes:
 Of the clock network, the clock gates take 0.157, 0.095 and 0.005 mW in the three runs, and the buffers and inverters the rest. In the idle run the root gate is closed, so only the trunk to the gates and the few ungated registers see the clock.
 
 Macros
-------
+~~~~~~
 
 The specification gives 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``. These are read as the power of a macro that is selected in every cycle. A macro counts as selected in a cycle when its clock pin rises with its chip enable (``ce_in``), or its read or write enable (``ren_in``, ``wen_in``), high, and each macro takes its figure times its share of selected cycles in the window. The selects are counted rather than taken as always on, because the engine keeps every select low in the idle run and disables the context macros of idle lane pairs, and a figure that ignores this would put 18.4 mW into an idle block that makes no access. The always-on sum is given as well, since sign-off adds the whole figure for every macro. The specified figures have no leakage part, so macro leakage counts as zero in the idle run. The kit's macro views are typical-only and carry placeholder power, so every macro figure is an estimate.
 
@@ -112,7 +139,7 @@ The specification gives 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each `
 Only microcode bank 0 holds the program in these runs, so the 256x64 mean is that of one macro at 69% and one at 0.
 
 Totals and ratios
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table:: Power at TT (mW)
    :header-rows: 1
@@ -171,7 +198,9 @@ Before the quarter-load run was set to a quarter of the measured full rate, it o
 Full-load power in the drop analysis
 ------------------------------------
 
-Sign-off's power check runs ``+test=full_load`` on the final netlist over the whole run, since the configuration sets no window, and adds the whole specified figure for every macro. Its ``power_mw`` is the full-load figure of the drop analysis. The locked limit of 2.4% on that figure stands for the specification's 3% at 1.25 times full load, since static drop is linear in current. A run of power and drop alone (``signoff run signoff/ahe.toml --only power`` and ``--only ir``) on ``l10_regions_released`` gave:
+Sign-off's power check runs ``+test=full_load`` on the final netlist and adds the whole specified figure for every macro. Its ``power_mw`` is the full-load figure of the drop analysis. The locked limit of 2.4% on that figure stands for the specification's 3% at 1.25 times full load, since static drop is linear in current.
+
+On ``l10_regions_released`` the configuration set no window, and the check averaged the whole run. A run of power and drop alone (``signoff run signoff/ahe.toml --only power`` and ``--only ir``) gave:
 
 ::
 
@@ -181,7 +210,7 @@ Sign-off's power check runs ``+test=full_load`` on the final netlist over the wh
    drop/VDD  2.099 % (at most 2.4), 14.7 mV at g_pair[0].u_pair.u_context_a.u_macro (36.611, 96.864)
    drop/VSS  2.2139 % (at most 2.4), 15.5 mV at u_texel.u_stage_even.u_macro (172.724, 96.864)
 
-Of the 29.935 mW, 18.613 mW is macro power (the specified 18.4 mW and the nets that the macros drive) and 11.32 mW is standard cells, averaged over 2,322 ns from reset through program load, the sustained stream and its drain. In the sustained window the standard cells draw 16.09 mW, so the whole-run figure understates full load. A second run of drop alone, with ``from_ns = "window_start_ns"`` and ``to_ns = "window_end_ns"`` added to a copy of the configuration's ``[power]`` table, timed the same window:
+Of the 29.935 mW, 18.613 mW was macro power (the specified 18.4 mW and the nets that the macros drive) and 11.32 mW standard cells, averaged over 2,322 ns from reset through program load, the sustained stream and its drain. In the sustained window the standard cells drew 16.09 mW, so the whole-run figure understated full load. A second run of drop alone, with ``from_ns = "window_start_ns"`` and ``to_ns = "window_end_ns"`` added to a copy of the configuration's ``[power]`` table, timed the same window at 35.07 mW (16.67 mW of standard cells in sign-off's own per-instance file and the 18.4 mW of the macros):
 
 ::
 
@@ -189,36 +218,55 @@ Of the 29.935 mW, 18.613 mW is macro power (the specified 18.4 mW and the nets t
            fail drop/VDD: 2.4016 % (at most 2.4), 16.8 mV at g_pair[0].u_pair.u_context_a.u_macro (36.611, 96.864)
            fail drop/VSS: 2.4154 % (at most 2.4), 16.9 mV at u_texel.u_stage_even.u_macro (172.724, 96.864)
 
-.. list-table:: Static drop at the full-load figure (estimate)
+The full load of the specification is the testbench's sustained run, so ``signoff/ahe.toml`` now sets ``from_ns`` and ``to_ns`` in its ``[power]`` table to the window that the full-load run prints, and sign-off judges the drop at the sustained load. The full sign-off of ``l10_scan_by_leaf`` (``make signoff``, ``build/signoff/full``) counted activity over that window and passed both checks:
+
+::
+
+   PASS  power        4 of 4 items passed, 812 s
+           note: activity is counted from 763.812 to 1823.39 ns of the run's 2322.01
+   PASS  ir           2 of 2 items passed, 1196 s
+   total     34.32 mW on the run test=full_load, mode func, corner TT
+   drop/VDD  2.3367 % (at most 2.4), 16.4 mV at g_pair[0].u_pair.u_context_a.u_macro (36.611, 96.864)
+   drop/VSS  2.3133 % (at most 2.4), 16.2 mV at u_texel.u_stage_even.u_macro (172.724, 96.864)
+
+Of the 34.32 mW, 18.70 mW is macro power and 15.62 mW standard cells, which sign-off splits into 5.56 mW sequential, 7.31 mW combinational (with the hold buffers and delay cells) and 2.76 mW of clock network. The standard cells draw 1.05 mW less in the window than on ``l10_regions_released``. The worst points of both rails are the same two macros as before.
+
+.. list-table:: Static drop at sign-off's full-load figure (estimate)
    :header-rows: 1
 
-   * - Workload
+   * - Layout and workload
      - Power (mW)
      - VDD
      - VSS
      - At 1.25 times, worse rail
-   * - whole ``full_load`` run
+   * - ``l10_regions_released``, whole ``full_load`` run
      - 29.935
      - 2.099%
      - 2.214%
      - 2.77%
-   * - sustained window
+   * - ``l10_regions_released``, sustained window
      - 35.07
      - 2.402%
      - 2.415%
      - 3.02%, over the 3% limit
+   * - ``l10_scan_by_leaf``, sustained window
+     - 34.32
+     - 2.337%
+     - 2.313%
+     - 2.92%
 
-The window's power is the sum of sign-off's own per-instance file (16.67 mW) and the 18.4 mW that it adds for the macros. With the full load taken as the testbench's sustained run, as the specification defines it, the drop misses its limit on both rails, by 0.02 points on VSS. The miss rests on every macro at its whole figure, which the selects of the window do not reach (14.35 mW by selects), and on typical-only macro views. Sign-off passes because its workload averages over the whole run. Bounding its power window to the testbench's figures would make it judge the sustained load.
+The drop of ``l10_scan_by_leaf`` keeps 0.06 points of margin on VDD against the locked 2.4%, which is 0.08 points at 1.25 times. That margin rests on every macro at its whole figure, which the selects of the window do not reach (14.35 mW by selects on ``l10_regions_released``), and on typical-only macro views, so the figures are estimates.
 
 Not measured
 ------------
 
+- The quarter-load and idle runs, the split by cell class, the macro selects and the power ratios of ``l10_scan_by_leaf``, for the reason given above. The ratios of ``l10_regions_released`` stand until the runs complete.
 - Glitch power, since the activity comes from a simulation without cell delays.
-- Power at the slow and fast corners; every figure is at TT.
+- Power at the slow and fast corners. Every figure is at TT.
 - The macros' own power beyond the specified figures, including their leakage in the idle run, and the switching of the nets that they drive.
 - Scan shift, and program loads over AXI4-Lite outside the windows.
 
 Refreshing this record
 ----------------------
 
-When the layout changes, ``make power-report`` runs the three simulations again on the netlist of the new final DEF and rewrites ``build/power_work/power/report.txt``, from which the tables above are copied with the new run's name. The sign-off figures come from ``signoff run signoff/ahe.toml --only ir -j 4 --out build/signoff/power_work``, which runs the power check on the way, and the window run from the same command on the configuration with the two ``[power]`` keys.
+When the layout changes, ``make signoff`` runs ``make power-report`` after the sign-off. It runs the three simulations again on the netlist of the new final DEF and rewrites ``build/power_work/power/report.txt``, from which the tables above are copied with the new run's name. The sign-off figures of power and drop over the window come from the same run's ``build/signoff/full`` (``report.json``), and ``signoff run signoff/ahe.toml --only ir`` repeats them alone, since it runs the power check on the way.
