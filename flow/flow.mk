@@ -192,7 +192,9 @@ $(FINAL)/ahe.def: $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/ahe_eco.odb
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL)/ahe.gds
 	cp $(FLOW_RESULTS)/6_final.def $@
 
+# a recipe of its own makes make read the GDS's new date, so the views take it
 $(FINAL)/ahe.gds: $(FINAL)/ahe.def
+	@test -f $@
 
 final: $(FINAL)/ahe.def
 

@@ -169,9 +169,13 @@ proc head_net {index} {
 # run through a repair buffer that also feeds functional loads, and such a
 # buffer must keep its input. The old port buffer is removed below once it has
 # no load.
+# The new port net takes the port's name, since a net of another name would
+# be written to the netlist as an assign.
 proc tail_input {index} {
   set bterm [$::scan_block findBTerm "scan_out\[$index\]"]
-  set port_net [odb::dbNet_create $::scan_block "scan_out_net_$index"]
+  set old_net [$bterm getNet]
+  $old_net rename "scan_out_previous_$index"
+  set port_net [odb::dbNet_create $::scan_block [$bterm getName]]
   $bterm disconnect
   $bterm connect $port_net
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
