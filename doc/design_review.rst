@@ -107,3 +107,53 @@ The plan was reviewed against the requirements before design work began, in read
      - high
      - ``r0`` is read only, and an instruction that names it as a destination is unsupported and ends in defer.
      - ``programs`` (``r0`` as destination, step limit)
+
+Later findings
+--------------
+
+These came from the runs and the testbench after the layout was first signed off. They changed the flow, the testbench and the sign-off configuration, not the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A scan hop from ``QN`` to the next ``SI`` has no logic, and at the fast corner its hold slack is about the repair's margin whatever the skew, so the repair buffered 3,204 of the 8,825 hops.
+     - medium
+     - Chains stitched again by clock leaf after the tree, and the kit's delay cells freed for hold repair.
+     - ``make hold-classes`` and sign-off ``slack`` on ``l10_scan_by_leaf``
+   * - L2
+     - The macro clock lead of 35 ps was set at the slow corner and left 15 to 20 ps at the fast corner against a 50 ps hold requirement, so each macro input took two or three hold buffers.
+     - medium
+     - A lead of up to 80 ps at the slow corner where the inputs' setup slack allows it.
+     - ``make hold-classes`` on ``l10_scan_by_leaf``
+   * - L3
+     - The repair after placement fixed hold under ideal clocks and left about 1,000 buffers that the built tree did not need.
+     - low
+     - Setup alone is repaired after placement, and hold once the tree exists.
+     - ``runs/hold_repair.rst``
+   * - L4
+     - Seven core chains of 1,237 or 1,238 flops and one control chain of 162 made the longest chain 12% above the balanced length, and test time follows the longest chain.
+     - medium
+     - Eight chains of equal count over both clocks, which ``scan_clk`` drives alike in shift mode.
+     - floorplan check, and its case of unequal chains
+   * - L5
+     - Sign-off read full-load power over the whole ``full_load`` run, reset, program load and drain included, and judged the drop at 29.9 mW where the sustained stream draws about 35 mW.
+     - medium
+     - Power and drop are read over the window that the run prints.
+     - sign-off ``power`` and ``ir``
+   * - L6
+     - The quarter-load run offered a hit every 12 cycles, a fifth of the full rate at 10 lanes, so its power ratio was understated.
+     - medium
+     - The run measures the full rate first and offers a quarter of it, and fails if the rate in its window is more than 2% off.
+     - ``quarter_load``
+   * - L7
+     - The microcode bank-select mutant stuck at 1 was taken for a power-only change, but it overwrites bank 1 at a core reset that follows a microcode write.
+     - low
+     - ``reset_core`` keeps a program in both banks and reads bank 1 back after the resets.
+     - ``reset_core``, sign-off ``mutants``

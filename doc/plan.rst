@@ -284,7 +284,7 @@ A hop from one flop's ``QN`` to the next flop's ``SI`` has no logic, and at the 
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle at 53% utilization of standard cells and macros. The plan's first estimate is 5,300 um\ :sup:`2` of standard cells (about 5,000 scan flops at 0.33 um\ :sup:`2` and 45,000 other cells at 0.08 um\ :sup:`2`) and 3,745 um\ :sup:`2` of macros (two 16.72 x 42.0 um microcode macros and ten 8.36 x 28.0 um register files). That gave a first core of 17,070 um\ :sup:`2`, about 165 by 103 um, at 8 lanes. The flow sizes the core from the scan netlist itself. At 10 lanes the swapped scan netlist holds 6,046 um\ :sup:`2` of standard cells and the 14 macros 4,213 um\ :sup:`2`, so the core is 175.8 by 109.9 um (19,321 um\ :sup:`2`) and the die, with its 1.1 um margin, 178.0 by 112.1 um (19,955 um\ :sup:`2`). Taps, the clock tree and repair raise the placed utilization to 58.4% (run ``l10_regions_released``).
+The core is a 1.6:1 rectangle at 53% utilization of standard cells and macros. The plan's first estimate is 5,300 um\ :sup:`2` of standard cells (about 5,000 scan flops at 0.33 um\ :sup:`2` and 45,000 other cells at 0.08 um\ :sup:`2`) and 3,745 um\ :sup:`2` of macros (two 16.72 x 42.0 um microcode macros and ten 8.36 x 28.0 um register files). That gave a first core of 17,070 um\ :sup:`2`, about 165 by 103 um, at 8 lanes. The flow sizes the core from the scan netlist itself. At 10 lanes the swapped scan netlist holds 6,046 um\ :sup:`2` of standard cells and the 14 macros 4,213 um\ :sup:`2`, so the core is 175.8 by 109.9 um (19,321 um\ :sup:`2`) and the die, with its 1.1 um margin, 178.0 by 112.1 um (19,955 um\ :sup:`2`). Taps, the clock tree and repair raise the placed utilization to 57.8% (run ``l10_scan_by_leaf``).
 
 ::
 
@@ -324,29 +324,46 @@ Static IR drop is linear in current, so the limit of 3% at 1.25 times full-load 
 Clock tree
 ----------
 
-The clock enters at the south-west corner, and most sinks sit in the lanes and context macros to the east, so the latest sinks are the staging macros and texel port on the east edge. The budget is made for them with at least 25 ps of margin under the 350 ps limit, read at the slow corner with the late derate.
+The clock enters at the south-west corner, and most sinks sit in the lanes and context macros to the east, so the latest sinks are the staging macros and texel port on the east edge. The first budget aimed at 25 ps of margin under the 350 ps limit, read at the slow corner with the late derate, and the tree as built keeps 16 ps.
 
 The trunk from the root gate to the lane-pair gates and the texel port runs on M6 and M7 with SLVT repeaters. By the delay model of buffered global wires (Performance optimization of global interconnect based on dual supply and dual threshold voltages, section 2.1) the best repeater spacing is h = sqrt(2 r_s (c_0 + c_p) / (r c)). For an SLVT BUFx12f at the slow corner the Liberty tables give r_s of about 0.55 kohm and an effective c_0 + c_p of about 31 fF, and M6 has r = 11.9 ohm/um and c = 0.176 fF/um, so h is about 130 um and the delay about 0.27 ps/um. The same paper's section 3 shows that a lower threshold on the repeaters buys delay for leakage. With one supply, SLVT on the few trunk repeaters is the only part of it that applies here.
 
-.. list-table:: Insertion budget to the east edge (slow corner, late derate)
+The first budget gave 273 ps to the east edge: 45 ps for the port buffer and root gate, 85 ps of trunk, 40 ps for a lane-pair or texel-port gate, 90 ps for two leaf levels and 13 ps of derate. The tree as built is deeper below the unit gates, because each bank gate drives hundreds of registers and the tree builder gives it three or four buffer levels of its own. The table follows the latest register of run ``l10_scan_by_leaf``, a texel-queue register behind the texel-port gate and a queue-row gate, at the slow corner with the late derate and sign-off's extraction.
+
+.. list-table:: Insertion to the latest register as built (``l10_scan_by_leaf``)
    :header-rows: 1
 
    * - Part
+     - Cells
      - Delay
-   * - clock port buffer and root gate
-     - 45 ps
-   * - trunk, about 260 um with two repeaters
-     - 85 ps
-   * - lane-pair or texel-port gate
-     - 40 ps
-   * - two levels of leaf buffers and wires
-     - 90 ps
-   * - 5% late derate
-     - 13 ps
+   * - port to the root gate
+     - two SLVT buffers
+     - 57 ps
+   * - root gate
+     - ``ICGx4`` SLVT
+     - 17 ps
+   * - trunk to the unit gate
+     - one SLVT repeater and its wire
+     - 42 ps
+   * - unit gate (texel port or lane pair)
+     - ``ICGx4`` SLVT
+     - 26 ps
+   * - branch to the bank gate
+     - one SLVT buffer
+     - 30 ps
+   * - bank gate
+     - ``ICGx2`` SLVT
+     - 20 ps
+   * - leaf levels below the bank gate
+     - three buffers and a leaf buffer of a 16-register cluster
+     - 142 ps
    * - total
-     - 273 ps, 77 ps under the limit
+     - 
+     - 334 ps, 16 ps under the limit
 
-The sinks near the root get added delay, so that the skew between registers stays within 80 ps. The macros' clock pins are taken off the macro tree and tapped 30 to 40 ps ahead of the registers that drive their inputs, because their typical-only views keep a 50 ps hold requirement at the fast corner that a register launching on the same edge cannot meet without many hold buffers, and the read paths have slack to give. The control clock's tree is built to the core tree's latency, so that paths between the two domains need no padding.
+The leaf levels are the largest part. Leaf clusters of 24 registers within 25 um gave a 40 ps leaf buffer and put the latest register at 354 ps, so the tree builder takes clusters of 16 within 20 um. The earliest register sees the clock at 274 ps, so the skew between registers is 60 ps, within the 80 ps limit.
+
+The sinks near the root get added delay, so that the skew between registers stays within 80 ps. The macros' clock pins are taken off the macro tree and hung on their bank gate through a driver of their own, ahead of the registers that drive their inputs, because their typical-only views keep a 50 ps hold requirement at the fast corner that a register launching on the same edge cannot meet without many hold buffers. The lead is up to 80 ps at the slow corner, where the inputs' setup slack allows it, and at least 35 ps, and the read paths gain what the inputs give. The latest macro, a microcode bank, sees the clock at 273 ps: 74 ps to the root gate's output, 165 ps of trunk, buffers and its bank gate, and 34 ps in its driver. The control clock's tree is built to the core tree's latency, so that paths between the two domains need no padding.
 
 Timing budgets
 --------------
