@@ -1,18 +1,20 @@
 name,figure,value
 ahe,bench_cycles_per_hit,2.346
+ahe,bench_full_cycles_per_hit,2.346
 ahe,bench_lanes,10
+ahe,bench_quarter_cycles_per_hit,9.385
 ahe,bench_window_end_ns,1823.39
 ahe,bench_window_start_ns,763.812
-ahe,cell_area_um2,6949.76
+ahe,cell_area_um2,6824.07
 ahe,core_area_um2,19321.3
 ahe,cycles_per_hit_8_lanes,2.9325
 ahe,die_area_um2,19954.5
 ahe,excepted_endpoints,0
 ahe,exceptions,2
-ahe,hold_slack_ns,0.004469
+ahe,hold_slack_ns,0.013688
 ahe,period_ns,1.176
-ahe,power_mw,29.9348
-ahe,setup_slack_ns,0.055466
+ahe,power_mw,34.3225
+ahe,setup_slack_ns,0.044333
 ahe,synth_cells,35178
 ahe,timed_endpoints,39248
-ahe,wire_length_um,431000
+ahe,wire_length_um,417267
