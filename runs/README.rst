@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the layout flow, named by the design and what changed in it. Setup figures are at the slow corner with the late derate, and hold is the worse of the two corners, both from the router's own timer unless marked (s) for the sign-off run. Insertion and skew of the core clock are read by ``make check-clock-tree`` on the routed DEF with extracted wires. Cells count standard cells without fillers, taps included. Area is standard-cell area.
 
-``make layout-image`` draws ``ahe_layout.png`` (the standard cells coloured by unit, with the macros and the port sides) and ``make clock-image`` draws ``ahe_clock_tree.png``, both from the routed layout in ``build/flow/final``, which held ``l10_regions_released`` when they were drawn.
+``make layout-image`` draws ``ahe_layout.png`` (the standard cells coloured by unit, with the macros and the port sides) and ``make clock-image`` draws ``ahe_clock_tree.png``, both from the routed layout in ``build/flow/final``, which held ``l10_scan_by_leaf`` when they were drawn.
 
 .. list-table::
    :header-rows: 1
@@ -116,5 +116,68 @@ Each row is one run of the layout flow, named by the design and what changed in 
      - 0
      - 53,642
      - 7,295
+   * - ``l10_leaf_order``
+     - routing
+     - +9.0
+     - 0
+     - +15.0 at global route
+     - 0
+     - 0
+     - 49,449
+     - 7,083
+   * - ``l10_leaf_order_unbuffered``
+     - routing
+     - +22.9
+     - 0
+     - +15.0 at global route
+     - 0
+     - 0
+     - 48,805
+     - 6,987
+   * - ``l10_delay_cells_10``
+     - GDS, sign-off of timing
+     - +58.3 (s)
+     - 0 (s)
+     - -1.8 (s)
+     - 0
+     - 0
+     - 45,812
+     - 6,714
+   * - ``l10_delay_cells_15``
+     - GDS, sign-off of timing
+     - +44.1 (s)
+     - 0 (s)
+     - +12.0 (s)
+     - 0
+     - 0
+     - 48,378
+     - 6,863
+   * - ``l10_clusters_20``
+     - GDS
+     - +62.4
+     - 0
+     - +15.0 at global route
+     - 0
+     - 0
+     - 48,677
+     - 6,916
+   * - ``l10_clusters_16``
+     - GDS, sign-off of timing
+     - +63.9 (s)
+     - 0 (s)
+     - +13.0 (s)
+     - 0
+     - 0
+     - 49,711
+     - 6,952
+   * - ``l10_scan_by_leaf``
+     - GDS, sign-off
+     - +44.3 (s)
+     - 0 (s)
+     - +13.7 (s)
+     - 0
+     - 0
+     - 49,705
+     - 6,946
 
-The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``l10_regions_released`` is the layout that is handed over, and ``signoff.csv`` holds the figures of its sign-off run.
+The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``hold_repair.rst`` records the runs from ``l10_leaf_order`` on, ``power.rst`` the power runs and ``views.rst`` the hand-off views read back. ``l10_scan_by_leaf`` is the layout that is handed over, and ``signoff.csv`` holds the figures of its sign-off run.
