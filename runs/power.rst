@@ -1,12 +1,14 @@
 Power runs and full-load drop (``l10_scan_by_leaf``)
 =====================================================
 
-Sign-off reads the power and static drop of ``l10_scan_by_leaf``, the layout that is handed over, over the sustained window of the full-load run, and both pass. The three testbench runs of ``make power-report`` did not complete on it, so the split by cell class, the macro selects and the power ratios below are still those of ``l10_regions_released``, the layout handed over before it.
+The power of ``l10_scan_by_leaf``, the layout that is handed over, is read in two ways. ``make power-report`` simulates the full-load, quarter-load and idle runs of the testbench on its routed netlist and splits the power of each run's window by cell class, and sign-off reads power and static drop over the sustained window of the full-load run. The standard cells draw 15.381 mW at full load, 4.449 mW (28.9%) at a quarter of the full hit rate and 0.129 mW (0.8%) when idle. Both ratios and the drop pass.
 
-Power runs on ``l10_scan_by_leaf``
-----------------------------------
+Power runs
+----------
 
-``make signoff`` ran ``make power-report`` after the sign-off. The netlist written from the final DEF passed the full-load run of the testbench in the same window as before:
+The three runs were simulated on the routed netlist of ``l10_scan_by_leaf`` with the testbench of commit ``af36121``, within ``make signoff``, which runs ``make power-report`` after the sign-off. The netlist is written from the final DEF without fill, decap and tap cells, and runs with the kit's cell models and no cell delays. Each run dumps every net of the netlist as VCD. The window that the testbench prints for the run is cut out of the dump and written as SAIF on the pins of every cell, and the cycles, the hits taken at the intake and the macro selects of the same window are counted from the dump. The timer reads the final DEF, extracts the routed wires with the kit's RC rules and reports power at the typical corner (TT, 0.70 V, 25 C) in functional mode, with the core clock at 1.176 ns and propagated clocks.
+
+``make power-report`` does all of this in ``build/power_work`` and writes ``report.txt`` there. Every figure from here to the drop analysis comes from that report. Each run passed the testbench on the netlist, for example the full-load run:
 
 ::
 
@@ -15,22 +17,6 @@ Power runs on ``l10_scan_by_leaf``
    FIGURE window_end_ns 1823.388
    SUMMARY full_load: 6069 checks, 576 hits, 576 verdicts (306 accept, 270 ignore, 0 terminate, 0 defer), 1152 texel requests, 1152 returns, 0 stray returns, 0 transfers dropped by resets, 0 failures
    BENCH PASS
-
-The conversion of the dump to pin activity then stopped:
-
-::
-
-   build/power_work/netlist/routed.v: assign statements are not followed
-   make[2]: *** [scripts/checks.mk:121: build/power_work/power/full_load.saif] Error 1
-
-The scan chains of ``l10_scan_by_leaf`` are stitched again once the clock tree exists, and each ``scan_out`` port gets a new driver on a net of its own (``scan_out_net_0`` to ``scan_out_net_7``). The netlist writer joins each port to that net with an ``assign`` statement, and the netlist reader of the project's checks (``scripts/check_netlist.py``) refuses such statements. No activity file, cell split or ratio was written, and the quarter-load and idle runs did not start. In the same run the scan shift simulation of ``make checks`` stopped on the same statements, and so did the power-ratio case of ``make checks-selftest`` before it reached the check that it tests.
-
-Power runs on ``l10_regions_released``
---------------------------------------
-
-The full-load, quarter-load and idle runs of the testbench were simulated on the routed netlist of ``l10_regions_released`` with the testbench of commit ``af36121``. The layout was rebuilt from the committed scripts, and its 45,576 standard cells and 14 macros and sign-off's full-load power match the earlier record of that run. The netlist is written from the final DEF without fill, decap and tap cells, and runs with the kit's cell models and no cell delays. Each run dumps every net of the netlist as VCD. The window that the testbench prints for the run is cut out of the dump and written as SAIF on the pins of every cell, and the cycles, the hits taken at the intake and the macro selects of the same window are counted from the dump. The timer reads the final DEF, extracts the routed wires with the kit's RC rules and reports power at the typical corner (TT, 0.70 V, 25 C) in functional mode, with the core clock at 1.176 ns and propagated clocks.
-
-``make power-report`` does all of this in ``build/power_work`` and writes ``report.txt`` there. Every figure from here to the drop analysis comes from that target on ``l10_regions_released``.
 
 Runs
 ~~~~
@@ -65,7 +51,7 @@ Runs
 
 The full-load window runs from hit 128 to hit 512 of a stream offered every cycle, with every warp resident and texel fetches in flight. The quarter-load run first measures the full-load rate and then offers hits at four times that interval, in gaps of 9 and 10 cycles, and its window holds 13 warps of 10 hits. The idle window is 2,000 cycles with a program loaded, the engine enabled and no hit offered.
 
-The SAIF gives the activity of 183,574 of the timer's 186,294 pins (98.5%), which is every pin of every standard cell. The other 2,720 are the bus pins of the 14 macros, whose escaped names match no pin. The timer books the switching of the nets that the macros drive to the macros, so it is left out of the standard-cell figures, and the specified macro power stands for it.
+The SAIF gives the activity of 183,463 pins, 98.5% of the pins that the timer reads. On ``l10_regions_released`` the pins left over were the 2,720 bus pins of the 14 macros, whose escaped names match no pin, and the macros have not changed. The timer books the switching of the nets that the macros drive to the macros, so it is left out of the standard-cell figures, and the specified macro power stands for it.
 
 Standard cells
 ~~~~~~~~~~~~~~
@@ -73,8 +59,8 @@ Standard cells
 The cells fall into four classes:
 
 - Sequential cells are the timer's sequential group, the 8,825 flip-flops.
-- The clock network is the 935 cells traced from the clock ports through buffers, inverters and clock gates. These are 100 clock gates and 835 clock-tree buffers, control-clock delay cells and macro clock drivers. Their sum by instance must equal the timer's clock group, or the check stops.
-- Hold buffers are the 5,926 cells that the timing repair names ``hold<N>`` (1,020 at placement, the rest after the clock tree and at global route). Each is checked to be a ``BUFx2`` or ``BUFx4`` outside the clock network. They are summed by instance and taken out of the timer's combinational group.
+- The clock network is the 1,097 cells traced from the clock ports through buffers, inverters, delay cells and clock gates. These are 100 clock gates and 997 buffers and inverters. Their sum by instance must equal the timer's clock group, or the check stops.
+- Hold buffers are the 5,735 cells that the hold repair names ``hold<N>``. Each is checked to be a buffer or an HB delay cell outside the clock network. They are summed by instance and taken out of the timer's combinational group. Counted by master in the routed netlist, 5,681 of them are delay cells (4,981 ``HB1xp67``, 339 ``HB2xp67``, 286 ``HB3xp67`` and 75 ``HB4xp67``) and 54 are ``BUFx2``.
 - Combinational cells are the rest of that group, which holds the logic, the repair and port buffers, and the tie cells.
 
 .. list-table:: Standard-cell power at TT (mW)
@@ -87,25 +73,25 @@ The cells fall into four classes:
      - Hold buffers
      - Standard cells
    * - full load
-     - 5.432
-     - 6.649
-     - 2.817
-     - 1.195
-     - 16.093
+     - 5.469
+     - 6.478
+     - 2.755
+     - 0.680
+     - 15.381
    * - quarter load
-     - 1.627
-     - 1.469
-     - 1.266
-     - 0.289
-     - 4.650
+     - 1.636
+     - 1.434
+     - 1.220
+     - 0.160
+     - 4.449
    * - idle
      - 0.030
-     - 0.030
-     - 0.088
-     - 0.009
-     - 0.157
+     - 0.029
+     - 0.067
+     - 0.003
+     - 0.129
 
-Of the clock network, the clock gates take 0.157, 0.095 and 0.005 mW in the three runs, and the buffers and inverters the rest. In the idle run the root gate is closed, so only the trunk to the gates and the few ungated registers see the clock.
+Of the clock network, the clock gates take 0.166, 0.103 and 0.004 mW in the three runs, and the buffers and inverters 2.589, 1.116 and 0.063 mW.
 
 Macros
 ~~~~~~
@@ -136,7 +122,7 @@ The specification gives 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each `
      - 0
      - 18.4
 
-Only microcode bank 0 holds the program in these runs, so the 256x64 mean is that of one macro at 69% and one at 0.
+Only microcode bank 0 holds the program in these runs, so the 256x64 mean is that of one macro at 68.9% and one at 0 in the full-load window.
 
 Totals and ratios
 ~~~~~~~~~~~~~~~~~
@@ -152,48 +138,71 @@ Totals and ratios
      - Standard cells against full load
      - Limit
    * - full load
-     - 16.093
+     - 15.381
      - 14.347
-     - 30.440
-     - 34.493
+     - 29.728
+     - 33.781
      - 100%
      - none
    * - quarter load
-     - 4.650
+     - 4.449
      - 4.548
-     - 9.198
-     - 23.050
+     - 8.997
+     - 22.849
      - 28.9%
      - 40%
    * - idle
-     - 0.157
+     - 0.129
      - 0
-     - 0.157
-     - 18.557
-     - 1.0%
+     - 0.129
+     - 18.529
+     - 0.8%
      - 15%
 
 ::
 
-   CHECK power_ratios PASS full 16.093 mW, quarter 4.650 mW, idle 0.157 mW, quarter 28.9%, idle 1.0% (limit idle 15%, quarter 40% of full load)
+   CHECK power_ratios PASS full 15.381 mW, quarter 4.449 mW, idle 0.129 mW, quarter 28.9%, idle 0.8% (limit idle 15%, quarter 40% of full load)
 
-Before the quarter-load run was set to a quarter of the measured full rate, it offered a hit every 12 cycles, which is 19.6% of the full rate at 10 lanes. The same target on the same layout, with the testbench of commit ``253f33a``, read a lower ratio:
+Against ``l10_regions_released``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
+The same target on ``l10_regions_released``, the layout handed over before, with the same testbench, read the same windows, hits and macro selects. The standard cells of the new layout draw 0.712 mW less at full load, most of it in the hold buffers, which were ``BUFx2`` and ``BUFx4`` cells on ``l10_regions_released`` and are now mostly delay cells. The clock network has 162 more cells and draws 0.062 mW less.
+
+.. list-table:: Standard-cell power at TT before and after (mW)
    :header-rows: 1
 
-   * - Quarter-load run
-     - Cycles a hit
-     - Standard cells (mW)
-     - Against full load
-   * - a hit every 12 cycles
-     - 12.0
-     - 3.860
-     - 24.0%
-   * - a quarter of the full rate
-     - 9.385
-     - 4.650
-     - 28.9%
+   * - Figure
+     - ``l10_regions_released``
+     - ``l10_scan_by_leaf``
+   * - hold buffers (cells)
+     - 5,926
+     - 5,735
+   * - clock network (cells)
+     - 935
+     - 1,097
+   * - full load, sequential
+     - 5.432
+     - 5.469
+   * - full load, combinational
+     - 6.649
+     - 6.478
+   * - full load, clock network
+     - 2.817
+     - 2.755
+   * - full load, hold buffers
+     - 1.195
+     - 0.680
+   * - full load, standard cells
+     - 16.093
+     - 15.381
+   * - quarter load, standard cells
+     - 4.650 (28.9%)
+     - 4.449 (28.9%)
+   * - idle, standard cells
+     - 0.157 (1.0%)
+     - 0.129 (0.8%)
+
+The first attempt at these runs on ``l10_scan_by_leaf`` stopped after the full-load simulation, because the second scan stitch gave each ``scan_out`` port a net of another name, written to the netlist as an ``assign`` that the activity script does not follow. The stitch now gives that net the port's name (commit ``df1022d``).
 
 Full-load power in the drop analysis
 ------------------------------------
@@ -255,12 +264,11 @@ Of the 34.32 mW, 18.70 mW is macro power and 15.62 mW standard cells, which sign
      - 2.313%
      - 2.92%
 
-The drop of ``l10_scan_by_leaf`` keeps 0.06 points of margin on VDD against the locked 2.4%, which is 0.08 points at 1.25 times. That margin rests on every macro at its whole figure, which the selects of the window do not reach (14.35 mW by selects on ``l10_regions_released``), and on typical-only macro views, so the figures are estimates.
+The drop of ``l10_scan_by_leaf`` keeps 0.06 points of margin on VDD against the locked 2.4%, which is 0.08 points at 1.25 times. That margin rests on every macro at its whole figure, which the selects of the window do not reach (14.347 mW by selects in the full-load run above), and on typical-only macro views, so the figures are estimates.
 
 Not measured
 ------------
 
-- The quarter-load and idle runs, the split by cell class, the macro selects and the power ratios of ``l10_scan_by_leaf``, for the reason given above. The ratios of ``l10_regions_released`` stand until the runs complete.
 - Glitch power, since the activity comes from a simulation without cell delays.
 - Power at the slow and fast corners. Every figure is at TT.
 - The macros' own power beyond the specified figures, including their leakage in the idle run, and the switching of the nets that they drive.
