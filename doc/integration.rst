@@ -404,26 +404,26 @@ The block has one supply pair on M9, fed from bumps on a 48 um grid. Sign-off re
      - ``u_texel.u_stage_even.u_macro``
      - 2.89%
 
-The table below gives the power of the routed netlist at the typical corner, from the activity of each testbench run's window. Each macro takes its specified power times the share of cycles in which it is selected, and no select asserts when the engine is idle. On ``l10_scan_by_leaf`` the netlist passed the full-load run, but the conversion of its activity stopped at the same ``assign`` statements as the scan shift simulation, and no figure was produced. The table is therefore that of ``l10_regions_released``.
+The table below gives the power of the routed netlist of ``l10_scan_by_leaf`` at the typical corner, from the activity of each testbench run's window. Each macro takes its specified power times the share of cycles in which it is selected, and no select asserts when the engine is idle. The specification's idle and quarter-load limits apply to the standard-cell ratios in the table, and both are met.
 
-.. list-table:: Power at TT (``make power-report`` on ``l10_regions_released``)
+.. list-table:: Power at TT (``make power-report`` on ``l10_scan_by_leaf``)
    :header-rows: 1
 
    * - Run
      - Standard cells
-     - Macros
-     - Total
+     - Macros (estimate)
+     - Total (estimate)
    * - full load
-     - 16.1 mW
-     - 14.3 mW
-     - 30.4 mW
+     - 15.38 mW
+     - 14.35 mW
+     - 29.73 mW
    * - a quarter of the full hit rate
-     - 4.65 mW (28.9% of full load)
+     - 4.45 mW (28.9% of full load)
      - 4.55 mW
-     - 9.20 mW
+     - 9.00 mW
    * - idle
-     - 0.16 mW (1.0% of full load)
+     - 0.13 mW (0.8% of full load)
      - 0
-     - 0.16 mW
+     - 0.13 mW
 
 The split by cell class, the macro selects and the drop runs are in ``runs/power.rst``.
