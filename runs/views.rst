@@ -175,12 +175,13 @@ The LEF is held to the routed DEF's die, to the pin sides of the floorplan (trav
    CHECK views_lef FAIL hit_valid at (177.95, 4.42) on ['east'], not west (limit die of ahe.def, sides of the floorplan, signals on M1 to M7, supplies on M8 and M9)
    views check rejected every bad view, as it must
 
+The first views of ``l10_scan_by_leaf`` kept the GDS of the build before it, because the final GDS was a target without a recipe of its own in ``flow/flow.mk``. Make kept the time that it had read before the final DEF was rebuilt and took the copy in the views as up to date, and ``views_gds``, which reads only the top cell and the outline, passed on it. The final GDS now has a recipe of its own (commit ``df1022d``), and the views take the new GDS. ``build/flow/views/ahe.gds`` of the current build is identical to ``build/flow/final/ahe.gds`` (68,366,896 bytes).
+
 ``make views`` took about a minute on ``l10_scan_by_leaf``, and ``make views-check`` about three and a half minutes, with two sessions of two threads at a time.
 
 Failed and not checked
 ----------------------
 
-- The GDS view of ``l10_scan_by_leaf`` is stale. ``build/flow/views/ahe.gds`` still held the GDS of the build before it (68,271,098 bytes), and ``make signoff`` did not copy the rewritten ``build/flow/final/ahe.gds`` of the new layout (68,367,164 bytes). The final GDS is a target without a recipe of its own in ``flow/flow.mk``, so make keeps the time it read before the final DEF was rebuilt and takes the copy in the views as up to date. ``views_gds`` reads only the top cell and the outline, which are the same in both, and passed. Sign-off's DRC and LVS read ``build/flow/final/ahe.gds`` and are not affected.
 - No level above exists, so no router has reached the pins from outside, no flat timing across the hierarchy has been run with these views, and the clock-tree arcs of the Liberty views have not been balanced against another tree.
 - The LEF carries no antenna figures, and none were checked. The GDS is read for its top cell and outline alone, and its DRC and LVS are sign-off's.
 - The Liberty views are of functional mode only, and no typical-corner views are written.
