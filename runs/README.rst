@@ -180,4 +180,4 @@ Each row is one run of the layout flow, named by the design and what changed in 
      - 49,705
      - 6,946
 
-The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``hold_repair.rst`` records the runs from ``l10_leaf_order`` on, ``power.rst`` the power runs and ``views.rst`` the hand-off views read back. ``l10_scan_by_leaf`` is the layout that is handed over, and ``signoff.csv`` holds the figures of its sign-off run.
+The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``hold_repair.rst`` records the runs from ``l10_leaf_order`` on, ``power.rst`` the power runs and ``views.rst`` the hand-off views read back. ``l10_scan_by_leaf`` is the layout that is handed over, and ``signoff.csv`` holds the figures of its sign-off run with ``--record``. ``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``afff289`` with an empty home: it rebuilt the same layout from the committed files, and the whole sign-off with the release bars, the proof of the routed netlist against the RTL, every own check and its self-test, the views check and the power runs passed in 66 minutes, with a continuous-integration run beside it for part of that time. ``.ci/run`` passed in a fresh clone in 9.6 minutes.
