@@ -292,7 +292,7 @@ The instruction that causes the defer has no other effect. A fetch that is issue
 AXI4-Lite registers
 -------------------
 
-The port serves one access at a time. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register. Addresses must be word aligned, and an address with bits [1:0] not zero is unmapped. A read of a write-only or unmapped address returns zero with ``SLVERR``. A write to a read-only or unmapped address changes nothing and returns ``SLVERR``.
+The port serves one access at a time. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register. Addresses must be word aligned.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +360,70 @@ The port serves one access at a time. When a read and a write are both waiting, 
 
 ``CTRL``, ``ENTRY_PC`` and ``STEP_LIMIT`` belong to the control domain and are cleared by ``ctl_rst_n``. The counters belong to the core domain and are cleared by ``core_rst_n``. A new value of ``CTRL``, ``ENTRY_PC`` or ``STEP_LIMIT`` applies to every hit accepted, and every warp started, after the write response. A warp takes ``ENTRY_PC`` and ``STEP_LIMIT`` when it starts, so a warp that starts after a control reset uses their reset values. A hit accepted on the edge that first samples ``ctl_rst_n`` low is deferred.
 
-A write to any ``UCODE_LO`` address stores the word in a holding register and always returns ``OKAY``. A write to ``UCODE_HI`` for pc commits ``{WDATA, holding register}`` as instruction pc. A read of ``UCODE_LO`` or ``UCODE_HI`` returns that half of instruction pc. The microcode can be written or read only while ``ENABLE`` is clear and ``BUSY`` is clear. A microcode write or read at any other time returns ``SLVERR`` and changes nothing. A microcode access waits, with no response, while the core domain is in reset, and completes once the reset ends.
+A write to any ``UCODE_LO`` address stores the word in a holding register. A write to ``UCODE_HI`` for pc commits ``{WDATA, holding register}`` as instruction pc. A read of ``UCODE_LO`` or ``UCODE_HI`` returns that half of instruction pc. The microcode can be written or read only while ``ENABLE`` is clear and ``BUSY`` is clear, and the table below calls this state allowed. A microcode access waits, with no response, while the core domain is in reset, and completes once the reset ends.
+
+An address is unmapped when its bits [1:0] are not zero, or when it is neither a register in the table above nor in the microcode window from 0x1000 to 0x1FFF. Every access is answered as shown below.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - Access
+     - Address
+     - Condition
+     - Response
+     - Effect
+   * - read
+     - ``CTRL``, ``STATUS``, ``ENTRY_PC``, ``STEP_LIMIT``, the counters, ``LANES``
+     - any
+     - ``OKAY``
+     - returns the register
+   * - write
+     - ``CTRL``, ``ENTRY_PC``, ``STEP_LIMIT``
+     - any
+     - ``OKAY``
+     - replaces the register
+   * - write
+     - ``STATUS``, the counters, ``LANES``
+     - any
+     - ``SLVERR``
+     - changes nothing
+   * - write
+     - ``UCODE_LO``
+     - any
+     - ``OKAY``
+     - stores the word in the holding register
+   * - write
+     - ``UCODE_HI``
+     - allowed
+     - ``OKAY``
+     - commits the instruction
+   * - write
+     - ``UCODE_HI``
+     - ``ENABLE`` or ``BUSY`` set
+     - ``SLVERR``
+     - changes nothing
+   * - read
+     - ``UCODE_LO``, ``UCODE_HI``
+     - allowed
+     - ``OKAY``
+     - returns that half of the instruction
+   * - read
+     - ``UCODE_LO``, ``UCODE_HI``
+     - ``ENABLE`` or ``BUSY`` set
+     - ``SLVERR``
+     - returns zero
+   * - read
+     - unmapped (bits [1:0] not zero, 0x0024 to 0x0FFF, 0x2000 to 0xFFFF)
+     - any
+     - ``DECERR``
+     - returns zero
+   * - write
+     - unmapped (bits [1:0] not zero, 0x0024 to 0x0FFF, 0x2000 to 0xFFFF)
+     - any
+     - ``DECERR``
+     - changes nothing
+
+An address in the microcode window with bits [1:0] not zero is unmapped, so it is answered with ``DECERR`` even while the microcode is refused. Release 1.0 answered every unmapped address with ``SLVERR``, and release 1.1 answers ``DECERR``.
 
 Resets
 ------
