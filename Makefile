@@ -3,6 +3,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include flow/logic_eco.mk
+include tools/eco_compare.mk
 
 .DEFAULT_GOAL := all
 
