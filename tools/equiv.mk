@@ -8,11 +8,14 @@ EQUIV_DB ?= $(FLOW_BUILD)/ahe_place.odb
 EQUIV_LIBS = $(CI_SLOW_LIB_FILES)
 EQUIV_JOB = tools/equiv_job.yaml
 EQUIV_THREADS ?= 8
+EQUIV_RTL_LIST ?= $(RTL_LIST)
+EQUIV_RTL_FILES ?= $(shell sed -e 's://.*::' -e 's:\#.*::' $(EQUIV_RTL_LIST) 2>/dev/null)
+EQUIV_STAGES ?= $(FLOW_BUILD)/synth/stages
 
-$(EQUIV_DIR)/in/ref.v: $(RTL_LIST) $(RTL_FILES)
+$(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL_LIST) $(EQUIV_RTL_FILES)
 	@mkdir -p $(dir $@)
 	$(SYNTH_EXE) ref --top ahe $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/ref_findings.txt -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  --findings $(EQUIV_DIR)/ref_findings.txt -o $@ $(EQUIV_RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(EQUIV_DIR)/ref.log; exit 1; }
 
 $(EQUIV_DIR)/in/net.v: $(EQUIV_DB) flow/write_netlist.tcl flow/drop_ports.py
@@ -27,7 +30,7 @@ $(EQUIV_DIR)/in/net_bad.v: $(EQUIV_DIR)/in/net.v
 
 # job file and run of one netlist, exit code in NAME.status: $(call equiv_run,NETLIST,NAME)
 define equiv_run
-	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	sed -e 's|NETLIST|$(1)|' -e "s|LIBERTY|$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
 	  -e 's|REPORT|$(2).json|' -e 's|THREADS|$(EQUIV_THREADS)|' $(EQUIV_JOB) > $(EQUIV_DIR)/$(2).yaml
 	cd $$(realpath $(EQUIV_DIR)) && { $(EQUIV_EXE) --config $(2).yaml > $(2).log 2>&1; echo $$? > $(2).status; }
