@@ -3,21 +3,27 @@
 registers in the resynthesized netlist, as cells and nets to copy into the
 routed database, and the start database's pins and nets on which each cone
 begins. A cone stops at registers, macros and ports, and at any net that the
-start netlist already has with the same structure back to registers and ports,
-where the routed netlist still has that net, driven by the same gate.
+start netlist already has, where the routed netlist still has that net, driven by
+the same gate. A net is taken as the same when its structure back to registers
+and ports is the same, or else when it gives the same values in a random
+simulation of 256 patterns from the registers, macros and ports. The layout's
+equivalence with the resynthesized netlist is then proved in full.
 
 usage: eco_cone.py NEW_NETLIST START_NETLIST ROUTED_NETLIST REGISTERS EDITS LIBERTY...
 """
 import gzip
+import hashlib
 import re
 import sys
 
 
 def read_directions(paths):
     directions = {}
+    functions = {}
     cell_pattern = re.compile(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)')
     pin_pattern = re.compile(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)')
     direction_pattern = re.compile(r'^\s*direction\s*:\s*"?(\w+)"?')
+    function_pattern = re.compile(r'^\s*function\s*:\s*"([^"]*)"')
     for path in paths:
         opener = gzip.open if path.endswith('.gz') else open
         cell = pin = None
@@ -36,8 +42,21 @@ def read_directions(paths):
                 match = direction_pattern.match(line)
                 if match and cell and pin:
                     directions[cell][pin] = match.group(1)
-                    pin = None
-    return directions
+                    continue
+                match = function_pattern.match(line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = compile_function(match.group(1))
+    return directions, functions
+
+
+def compile_function(text):
+    """A Liberty function as a Python expression on bit vectors of the pins.
+    Liberty's !, *, ^ and + have the precedence of Python's ~, &, ^ and |."""
+    if "'" in text:
+        raise SystemExit(f'eco_cone: postfix negation in "{text}" is not read')
+    expression = re.sub(r'[A-Za-z_]\w*', lambda match: f'pins["{match.group(0)}"]', text)
+    expression = expression.replace('!', '~').replace('*', '&').replace('+', '|')
+    return eval(f'lambda pins: {expression}')
 
 
 def read_netlist(path):
@@ -121,6 +140,50 @@ def signature(net, drivers, instances, directions, memo, numbers):
     return memo[net]
 
 
+PATTERNS = 256
+MASK = (1 << PATTERNS) - 1
+
+
+def leaf_value(key):
+    digest = b''.join(hashlib.sha256(f'{key}:{part}'.encode()).digest() for part in range(PATTERNS // 256))
+    return int.from_bytes(digest, 'little') & MASK
+
+
+def simulate(net, drivers, instances, directions, functions, memo):
+    """The net's values over the random patterns, from registers, macros and
+    ports by name."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        if current in ("1'b0", "1'h0"):
+            value = 0
+        elif current in ("1'b1", "1'h1"):
+            value = MASK
+        elif current not in drivers:
+            value = leaf_value(('port', current))
+        else:
+            name, pin = drivers[current]
+            cell, pins = instances[name]
+            if sequential(cell):
+                value = leaf_value(('register', name, pin))
+            else:
+                inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                          if directions[cell][input_pin] == 'input'}
+                waiting = [input_net for input_net in inputs.values() if input_net not in memo]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                if pin not in functions.get(cell, {}):
+                    raise SystemExit(f'eco_cone: no function for {cell}/{pin}')
+                value = functions[cell][pin]({input_pin: memo[input_net] for input_pin, input_net in inputs.items()}) & MASK
+        memo[current] = value
+        stack.pop()
+    return memo[net]
+
+
 def same_driver(net, start_drivers, start_instances, routed_drivers, routed_instances):
     """The routed netlist has the net, driven by the same gate of the same
     function, perhaps of another size or threshold."""
@@ -141,7 +204,7 @@ def port_bit(net, ports):
 
 def main():
     netlist, start_netlist, routed_netlist, register_file, edits, *liberty = sys.argv[1:]
-    directions = read_directions(liberty)
+    directions, functions = read_directions(liberty)
     ports, instances = read_netlist(netlist)
     start_ports, start_instances = read_netlist(start_netlist)
     routed_ports, routed_instances = read_netlist(routed_netlist)
@@ -150,13 +213,23 @@ def main():
     drivers = find_drivers(instances, directions)
     start_drivers = find_drivers(start_instances, directions)
 
-    # nets of the start netlist by structure
+    # nets of the start netlist that the routed netlist still has, by structure
+    # and by simulated values
     numbers = {}
     start_signatures = {}
+    start_values = {}
     start_memo = {}
-    for net in start_drivers:
+    start_value_memo = {}
+    for net in sorted(start_drivers):
+        if port_bit(net, start_ports) or not same_driver(net, start_drivers, start_instances, routed_drivers, routed_instances):
+            continue
         start_signatures.setdefault(signature(net, start_drivers, start_instances, directions, start_memo, numbers), net)
+        value = simulate(net, start_drivers, start_instances, directions, functions, start_value_memo)
+        if value not in (0, MASK):
+            start_values.setdefault(value, net)
     memo = {}
+    value_memo = {}
+    matched = {'structure': 0, 'values': 0}
 
     cone = []
     boundary = {}
@@ -177,8 +250,13 @@ def main():
             boundary[net] = ('pin', name, pin)
             return
         start_net = start_signatures.get(signature(net, drivers, instances, directions, memo, numbers))
-        if start_net is not None and not port_bit(start_net, start_ports) \
-                and same_driver(start_net, start_drivers, start_instances, routed_drivers, routed_instances):
+        if start_net is not None:
+            matched['structure'] += 1
+            boundary[net] = ('net', start_net, None)
+            return
+        start_net = start_values.get(simulate(net, drivers, instances, directions, functions, value_memo))
+        if start_net is not None:
+            matched['values'] += 1
             boundary[net] = ('net', start_net, None)
             return
         cone.append(name)
@@ -204,7 +282,8 @@ def main():
 
     with open(edits, 'w') as out:
         out.write('# generated by flow/eco_cone.py from the resynthesized netlist; do not edit\n')
-        out.write(f'# cone of {" ".join(registers)}: {len(cone)} cells, {len(boundary)} start nets\n\n')
+        out.write(f'# cone of {" ".join(registers)}: {len(cone)} cells, {len(boundary)} start nets, '
+                  f'{matched["structure"]} matched by structure and {matched["values"]} by simulated values\n\n')
         out.write('# nets of the cones\n')
         for net in sorted(n for n in seen if n not in boundary):
             out.write(f'eco_net {net_name(net)}\n')
@@ -228,7 +307,8 @@ def main():
             if net in boundary:
                 raise SystemExit(f'eco_cone: register {register} takes its data straight from {net}')
             out.write(f'eco_replace_data {{{register}}} D {net_name(net)}\n')
-    print(f'eco_cone: {len(registers)} registers, {len(cone)} cells, {len(boundary)} start nets')
+    print(f'eco_cone: {len(registers)} registers, {len(cone)} cells, {len(boundary)} start nets, '
+          f'{matched["structure"]} nets matched by structure and {matched["values"]} by simulated values')
 
 
 if __name__ == '__main__':

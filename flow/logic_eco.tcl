@@ -18,8 +18,8 @@ set out $::env(ECO_OUT)
 
 # start cells and their placement status
 # After the edits, every cell of the release is locked while the new cells are
-# legalized, and is kept from resizing and removal by the repairs, which then
-# act on new cells and nets alone.
+# legalized, and every cell and untouched net is kept from the repairs, which
+# then act on the new cells and the nets that the edits changed alone.
 remove_fillers
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -149,8 +149,24 @@ puts $removed_file [join $removed \n]
 close $removed_file
 puts "eco: [llength $removed] cells removed that drove nothing"
 
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells eco_*]
+# nets whose pins the edits changed
+set changed_nets {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed_nets $name
+  }
+}
+puts "eco: [llength $changed_nets] nets changed by the edits"
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [dict exists $start_cells [$inst getName]]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch [expr {![$net isSpecial]}]
+}
+foreach name $changed_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
 
 # placement of the new cells
 # Each new cell starts at the mean of the pins it connects to, cells of the
@@ -215,7 +231,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $start_cells $name]
   }
 }
-unset_dont_touch [get_cells *]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
 # routing of new and changed nets
 # Nets whose pins the edit changed lose their wires and are routed again, and
