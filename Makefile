@@ -5,12 +5,18 @@ include tools/equiv.mk
 include scripts/checks.mk
 include flow/logic_eco.mk
 include tools/eco_compare.mk
+include scripts/eco_mutants.mk
 
 .DEFAULT_GOAL := all
 
-# every result from the committed files: the layout to GDS and the hand-off views
-.PHONY: all
-all: gds views
+# every result from the committed files: release 1.0 and its hand-off views,
+# then the ECO of release 1.1 and its views
+.PHONY: all release-1.0 release-1.1
+all: release-1.0 release-1.1
+
+release-1.0: gds views
+
+release-1.1: eco-views
 
 # continuous integration: bench, coverage and mutants, the flow through placement,
 # equivalence of its netlist, the early sign-off and the own quick checks
@@ -25,19 +31,24 @@ ci-signoff:
 ci-early: ci-flow macro-views
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ahe_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-ci: ci-signoff ci-early equiv check-reset-x check-idle-selects
+ci: ci-signoff ci-early equiv check-reset-x check-idle-selects ci-eco eco-mutants
 
-# the whole sign-off of the routed layout, then the proof of the routed netlist
+# the whole sign-off of release 1.0, then the proof of the routed netlist
 # against the RTL, the own checks on it, the hand-off views read back and the
-# power runs
-# The own checks run whatever sign-off finds, and the target fails if either does.
+# power runs, and the same for the ECO of release 1.1
+# The own checks run whatever sign-off finds, and the target fails if any does.
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = CHECK_PLACED_DEF=build/flow/final/ahe.def CHECK_CTS_DEF=build/flow/final/ahe.def \
   CHECK_ROUTED_DEF=build/flow/final/ahe.def
 
-.PHONY: signoff
-signoff: gds views macro-views
+.PHONY: signoff signoff-1.0
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  exit $$status
+
+signoff-1.0: gds views macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory equiv EQUIV_DB=build/flow/final/ahe.odb EQUIV_DIR=build/flow/equiv_final || status=1; \
 	  $(MAKE) --no-print-directory checks $(SIGNOFF_CHECKS) || status=1; \

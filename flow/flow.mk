@@ -219,12 +219,13 @@ gds final: macro-views
 # parasitics, each corner in a session of its own, and the resolved constraints
 # per mode
 VIEW_BUILD ?= $(FLOW_BUILD)
+VIEW_FINAL ?= $(FINAL)
 VIEWS = $(VIEW_BUILD)/views
 VIEW_LOGS = $(VIEW_BUILD)/logs
 VIEW_THREADS = 4
 VIEW_LAYOUT = $(LAYOUT_CMD) -threads $(VIEW_THREADS)
 VIEW_EXTRACT = openroad -no_splash -exit -threads $(VIEW_THREADS)
-VIEW_ENV = VIEW_DB=$(FINAL)/ahe.odb PLATFORM_DIR=$(PLATFORM_HOME)
+VIEW_ENV = VIEW_DB=$(VIEW_FINAL)/ahe.odb PLATFORM_DIR=$(PLATFORM_HOME)
 VIEW_FILES = $(VIEWS)/ahe.gds $(VIEWS)/ahe.lef $(VIEWS)/ahe.v \
   $(foreach corner,slow fast,$(VIEWS)/ahe_$(corner).lib $(VIEWS)/ahe_$(corner).spef) \
   $(foreach mode,func shift,$(VIEWS)/ahe_$(mode).sdc)
@@ -245,7 +246,7 @@ $(VIEW_GATE_LIBERTY)/%.lib: $(LIBERTY_DIR)/%.lib
 
 # ASAP7 has one set of extraction rules, so both corners take the same
 # parasitics, as in sign-off
-$(VIEWS)/ahe_slow.spef: $(FINAL)/ahe.def flow/view_parasitics.tcl
+$(VIEWS)/ahe_slow.spef: $(VIEW_FINAL)/ahe.def flow/view_parasitics.tcl
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	VIEW_DEF=$< VIEW_SPEF=$@ PLATFORM_DIR=$(PLATFORM_HOME) $(VIEW_EXTRACT) flow/view_parasitics.tcl > $(VIEW_LOGS)/view_parasitics.log 2>&1 \
 	  || { tail -10 $(VIEW_LOGS)/view_parasitics.log; exit 1; }
@@ -253,7 +254,7 @@ $(VIEWS)/ahe_slow.spef: $(FINAL)/ahe.def flow/view_parasitics.tcl
 $(VIEWS)/ahe_fast.spef: $(VIEWS)/ahe_slow.spef
 	cp $< $@
 
-$(VIEWS)/ahe.lef $(VIEWS)/ahe.v &: $(FINAL)/ahe.def flow/view_shared.tcl
+$(VIEWS)/ahe.lef $(VIEWS)/ahe.v &: $(VIEW_FINAL)/ahe.def flow/view_shared.tcl
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	$(VIEW_ENV) VIEW_DIR=$(VIEWS) VIEW_LIB_FILES='$(CI_SLOW_LIB_FILES)' $(VIEW_LAYOUT) flow/view_shared.tcl > $(VIEW_LOGS)/view_shared.log 2>&1 \
 	  || { tail -10 $(VIEW_LOGS)/view_shared.log; exit 1; }
@@ -274,7 +275,7 @@ $(VIEWS)/ahe_%.sdc: constraints/ahe_%.sdc $(VIEWS)/ahe_slow.spef flow/view_mode.
 	  || { tail -10 $(VIEW_LOGS)/view_$*.log; exit 1; }
 	@! grep -n '^ *source\b' $@ || { echo "$@ still sources a file"; exit 1; }
 
-$(VIEWS)/ahe.gds: $(FINAL)/ahe.gds
+$(VIEWS)/ahe.gds: $(VIEW_FINAL)/ahe.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -290,7 +291,7 @@ VIEWS_CHECK_WORK = $(VIEW_BUILD)/views_check
 views-check: $(VIEW_SLOW_LIB_FILES) $(VIEW_FAST_LIB_FILES)
 	@rm -rf $(VIEWS_CHECK_WORK) && mkdir -p $(VIEWS_CHECK_WORK)
 	env -i HOME=$$(mktemp -d) PATH=/usr/local/bin:/usr/bin:/bin python3 -B -u scripts/check_views.py \
-	  $(VIEWS_UNDER_CHECK) $(VIEWS_CHECK_WORK) $(PLATFORM_HOME) $(FINAL)/ahe.def $(VIEWS_SIGNOFF) \
+	  $(VIEWS_UNDER_CHECK) $(VIEWS_CHECK_WORK) $(PLATFORM_HOME) $(VIEW_FINAL)/ahe.def $(VIEWS_SIGNOFF) \
 	  '$(VIEW_SLOW_LIB_FILES)' '$(VIEW_FAST_LIB_FILES)'
 
 # the same check on views with the kit's cell library in place of the GDS, a

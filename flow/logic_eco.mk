@@ -71,10 +71,44 @@ eco-layout: $(ECO_FINAL)/ahe.def
 
 # the merged GDS of the ECO layout, by the make flow's own merge
 $(ECO_FINAL)/ahe.gds: $(ECO_FINAL)/ahe.def
-	@mkdir -p $(ECO_RESULTS)
+	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/ahe/base
 	cp $< $(ECO_RESULTS)/6_final.def
 	$(FLOW_MAKE) WORK_HOME=$(ECO_WORK) do-gds > $(ECO_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 eco-gds: $(ECO_FINAL)/ahe.gds
+
+# hand-off views of release 1.1, from the ECO layout
+ECO_VIEWS = VIEW_BUILD=$(ECO_BUILD) VIEW_FINAL=$(ECO_FINAL)
+
+.PHONY: eco-views
+eco-views: $(ECO_FINAL)/ahe.gds macro-views
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+# the whole sign-off of the ECO layout, then the proof of its netlist against
+# the patched RTL, the own checks on it, the mutants of the new logic, the
+# views read back and the power runs
+ECO_SIGNOFF_CONFIG = signoff/ahe_eco.toml
+ECO_SIGNOFF_OUT = build/signoff/eco
+ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD)/checks CHECK_FLOORPLAN_DEF=$(FLOW_BUILD)/ahe_floorplan.def \
+  CHECK_PLACED_DEF=$(ECO_FINAL)/ahe.def CHECK_CTS_DEF=$(ECO_FINAL)/ahe.def CHECK_ROUTED_DEF=$(ECO_FINAL)/ahe.def \
+  CHECK_RTL_LIST=$(ECO_RTL_LIST) CHECK_BENCH_LIST=$(ECO_BENCH_LIST)
+
+.PHONY: eco-signoff
+eco-signoff: eco-views macro-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory equiv EQUIV_DB=$(ECO_FINAL)/ahe.odb EQUIV_DIR=$(ECO_BUILD)/equiv_final \
+	    EQUIV_RTL_LIST=$(ECO_RTL_LIST) || status=1; \
+	  $(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory checks-selftest $(ECO_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory eco-mutants eco-mutants-bad || status=1; \
+	  $(MAKE) --no-print-directory views-check views-check-bad $(ECO_VIEWS) VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json || status=1; \
+	  $(MAKE) --no-print-directory power-report $(ECO_CHECKS) POWER_BUILD=$(ECO_BUILD)/power_work \
+	    POWER_DEF=$(CURDIR)/$(ECO_FINAL)/ahe.def || status=1; \
+	  exit $$status
+
+# lock, design and bench of the ECO configuration on the patched sources, for CI
+.PHONY: ci-eco
+ci-eco: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/ci_eco

@@ -1,5 +1,5 @@
 # checks of the targets that sign-off does not measure
-CHECK_BUILD = build/checks
+CHECK_BUILD ?= build/checks
 CHECK_THREADS = 4
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_MACROS ?= fakeram_256x64 fakeregfile_64x64
@@ -70,7 +70,7 @@ CHECK_IDLE_POKE ?=
 
 check-idle-selects: $(CHECK_CELL_MODELS)
 	$(call check_simulator,SIM_RUN,idle_selects)
-	@SIM_COMMAND='$(call SIM_RUN,files.f,ahe_tb,+test=idle +period_ns=1.176)' \
+	@SIM_COMMAND='$(call SIM_RUN,files.f,ahe_tb,+test=idle +period_ns=1.176)' RTL_LIST=$(CHECK_RTL_LIST) BENCH_LIST=$(CHECK_BENCH_LIST) \
 	  scripts/check_idle_selects $(CHECK_BUILD)/idle_selects $(CHECK_CELL_MODELS) $(CHECK_IDLE_POKE)
 
 # four-state reset simulation of the rtl
@@ -137,8 +137,8 @@ check-power-ratios: $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_POWER)/$(run).saif
 # power breakdown of the final layout for the run record, in a folder of its own
 # The layout goes by its full path, so that make takes it as it stands and
 # never starts the flow to bring it up to date.
-POWER_BUILD = build/power_work
-POWER_DEF = $(CURDIR)/build/flow/final/ahe.def
+POWER_BUILD ?= build/power_work
+POWER_DEF ?= $(CURDIR)/build/flow/final/ahe.def
 
 .PHONY: power-report
 power-report:
