@@ -292,7 +292,7 @@ The instruction that causes the defer has no other effect. A fetch that is issue
 AXI4-Lite registers
 -------------------
 
-The port serves one access at a time. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register. Addresses must be word aligned.
+The port serves one access at a time. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register.
 
 .. list-table::
    :header-rows: 1
