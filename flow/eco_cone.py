@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Writes the edit list of a functional ECO: the fan-in cones of the changed
 registers in the resynthesized netlist, as cells and nets to copy into the
-routed database, and the start database's pins and nets on which each cone
-begins. A cone stops at registers, macros and ports, and at any net that the
-start netlist already has, where the routed netlist still has that net, driven by
-the same gate. A net is taken as the same when its structure back to registers
-and ports is the same, or else when it gives the same values in a random
-simulation of 256 patterns from the registers, macros and ports. The layout's
-equivalence with the resynthesized netlist is then proved in full.
+routed database, and the routed nets on which each cone begins. A cone stops at
+registers, macros and ports, and at any net that the routed netlist already
+has. A net is taken as the same when its structure back to registers and ports
+is the same, buffers aside, or when both nets depend on at most 20 registers,
+macro pins and ports, the same ones, and give the same value for every input
+combination. Random patterns only pick the candidates, since a wide decode is
+0 in nearly every random pattern. The routed netlist, not the release's
+synthesized one, is compared, because the repairs of the layout flow change
+the function of some synthesized nets that keep their names and drivers.
 
-usage: eco_cone.py NEW_NETLIST START_NETLIST ROUTED_NETLIST REGISTERS EDITS LIBERTY...
+usage: eco_cone.py NEW_NETLIST ROUTED_NETLIST REGISTERS EDITS LIBERTY...
 """
 import gzip
 import hashlib
@@ -55,8 +57,9 @@ def compile_function(text):
     if "'" in text:
         raise SystemExit(f'eco_cone: postfix negation in "{text}" is not read')
     expression = re.sub(r'[A-Za-z_]\w*', lambda match: f'pins["{match.group(0)}"]', text)
+    expression = re.sub(r'\b1\b', 'mask', re.sub(r'\b0\b', '0', expression))
     expression = expression.replace('!', '~').replace('*', '&').replace('+', '|')
-    return eval(f'lambda pins: {expression}')
+    return eval(f'lambda pins, mask: {expression}')
 
 
 def read_netlist(path):
@@ -131,6 +134,10 @@ def signature(net, drivers, instances, directions, memo, numbers):
                 if waiting:
                     stack.extend(waiting)
                     continue
+                if re.match(r'(BUF|HB)\d', cell) and len(inputs) == 1:
+                    memo[current] = memo[inputs[0][1]]
+                    stack.pop()
+                    continue
                 if re.match(r'(AND|OR|NAND|NOR|XOR|XNOR)\d', cell):
                     key = (cell, pin, tuple(sorted(memo[input_net] for _, input_net in inputs)))
                 else:
@@ -142,6 +149,7 @@ def signature(net, drivers, instances, directions, memo, numbers):
 
 PATTERNS = 256
 MASK = (1 << PATTERNS) - 1
+EXACT_INPUTS = 20
 
 
 def leaf_value(key):
@@ -149,52 +157,95 @@ def leaf_value(key):
     return int.from_bytes(digest, 'little') & MASK
 
 
-def simulate(net, drivers, instances, directions, functions, memo):
-    """The net's values over the random patterns, from registers, macros and
-    ports by name."""
+def leaf_key(net, drivers, instances):
+    if net not in drivers:
+        return ('port', net)
+    name, pin = drivers[net]
+    if sequential(instances[name][0]):
+        return ('register', name, pin)
+    return None
+
+
+def simulate(net, drivers, instances, directions, functions, memo, leaf=leaf_value, mask=MASK):
+    """The net's values over the patterns that leaf gives each register, macro
+    and port."""
     stack = [net]
     while stack:
         current = stack[-1]
         if current in memo:
             stack.pop()
             continue
+        key = leaf_key(current, drivers, instances)
         if current in ("1'b0", "1'h0"):
             value = 0
         elif current in ("1'b1", "1'h1"):
-            value = MASK
-        elif current not in drivers:
-            value = leaf_value(('port', current))
+            value = mask
+        elif key is not None:
+            value = leaf(key)
         else:
             name, pin = drivers[current]
             cell, pins = instances[name]
-            if sequential(cell):
-                value = leaf_value(('register', name, pin))
-            else:
-                inputs = {input_pin: input_net for input_pin, input_net in pins.items()
-                          if directions[cell][input_pin] == 'input'}
-                waiting = [input_net for input_net in inputs.values() if input_net not in memo]
-                if waiting:
-                    stack.extend(waiting)
-                    continue
-                if pin not in functions.get(cell, {}):
-                    raise SystemExit(f'eco_cone: no function for {cell}/{pin}')
-                value = functions[cell][pin]({input_pin: memo[input_net] for input_pin, input_net in inputs.items()}) & MASK
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                      if directions[cell][input_pin] == 'input'}
+            waiting = [input_net for input_net in inputs.values() if input_net not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            if pin not in functions.get(cell, {}):
+                raise SystemExit(f'eco_cone: no function for {cell}/{pin}')
+            value = functions[cell][pin]({input_pin: memo[input_net] for input_pin, input_net in inputs.items()}, mask) & mask
         memo[current] = value
         stack.pop()
     return memo[net]
 
 
-def same_driver(net, start_drivers, start_instances, routed_drivers, routed_instances):
-    """The routed netlist has the net, driven by the same gate of the same
-    function, perhaps of another size or threshold."""
-    if net not in routed_drivers:
-        return False
-    start_name, start_pin = start_drivers[net]
-    routed_name, routed_pin = routed_drivers[net]
-    def function(cell):
-        return re.sub(r'x[0-9p]+_ASAP7_75t_\w+$', '', cell)
-    return (routed_name, routed_pin) == (start_name, start_pin) and \
-        function(routed_instances[routed_name][0]) == function(start_instances[start_name][0])
+def support(net, drivers, instances, directions, memo, limit):
+    """The registers, macro pins and ports that the net depends on, or None
+    where they are more than limit."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        key = leaf_key(current, drivers, instances)
+        if current in ("1'b0", "1'h0", "1'b1", "1'h1"):
+            leaves = frozenset()
+        elif key is not None:
+            leaves = frozenset([key])
+        else:
+            name, pin = drivers[current]
+            cell, pins = instances[name]
+            inputs = [input_net for input_pin, input_net in pins.items() if directions[cell][input_pin] == 'input']
+            waiting = [input_net for input_net in inputs if input_net not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            leaves = frozenset()
+            for input_net in inputs:
+                if memo[input_net] is None:
+                    leaves = None
+                    break
+                leaves |= memo[input_net]
+            if leaves is not None and len(leaves) > limit:
+                leaves = None
+        memo[current] = leaves
+        stack.pop()
+    return memo[net]
+
+
+def truth_tables(leaves):
+    """Each leaf's column of the full truth table over the leaves."""
+    count = len(leaves)
+    size = 1 << count
+    tables = {}
+    for index, key in enumerate(sorted(leaves)):
+        block = (1 << (1 << index)) - 1
+        pattern = 0
+        for start in range(1 << index, size, 2 << index):
+            pattern |= block << start
+        tables[key] = pattern
+    return tables, (1 << size) - 1
 
 
 def port_bit(net, ports):
@@ -203,33 +254,41 @@ def port_bit(net, ports):
 
 
 def main():
-    netlist, start_netlist, routed_netlist, register_file, edits, *liberty = sys.argv[1:]
+    netlist, routed_netlist, register_file, edits, *liberty = sys.argv[1:]
     directions, functions = read_directions(liberty)
     ports, instances = read_netlist(netlist)
-    start_ports, start_instances = read_netlist(start_netlist)
     routed_ports, routed_instances = read_netlist(routed_netlist)
     routed_drivers = find_drivers(routed_instances, directions)
     registers = [line.strip() for line in open(register_file) if line.strip()]
     drivers = find_drivers(instances, directions)
-    start_drivers = find_drivers(start_instances, directions)
 
-    # nets of the start netlist that the routed netlist still has, by structure
-    # and by simulated values
+    # nets of the routed netlist by structure and by simulated values
     numbers = {}
     start_signatures = {}
     start_values = {}
     start_memo = {}
     start_value_memo = {}
-    for net in sorted(start_drivers):
-        if port_bit(net, start_ports) or not same_driver(net, start_drivers, start_instances, routed_drivers, routed_instances):
+    for net in sorted(routed_drivers):
+        if port_bit(net, routed_ports):
             continue
-        start_signatures.setdefault(signature(net, start_drivers, start_instances, directions, start_memo, numbers), net)
-        value = simulate(net, start_drivers, start_instances, directions, functions, start_value_memo)
-        if value not in (0, MASK):
-            start_values.setdefault(value, net)
+        start_signatures.setdefault(signature(net, routed_drivers, routed_instances, directions, start_memo, numbers), net)
+        value = simulate(net, routed_drivers, routed_instances, directions, functions, start_value_memo)
+        start_values.setdefault(value, []).append(net)
     memo = {}
     value_memo = {}
+    support_memo = {}
+    start_support_memo = {}
     matched = {'structure': 0, 'values': 0}
+
+    def same_function(net, start_net):
+        leaves = support(net, drivers, instances, directions, support_memo, EXACT_INPUTS)
+        start_leaves = support(start_net, routed_drivers, routed_instances, directions, start_support_memo, EXACT_INPUTS)
+        if leaves is None or leaves != start_leaves:
+            return False
+        tables, mask = truth_tables(leaves)
+        value = simulate(net, drivers, instances, directions, functions, {}, tables.__getitem__, mask)
+        start_value = simulate(start_net, routed_drivers, routed_instances, directions, functions, {}, tables.__getitem__, mask)
+        return value == start_value
 
     cone = []
     boundary = {}
@@ -254,11 +313,14 @@ def main():
             matched['structure'] += 1
             boundary[net] = ('net', start_net, None)
             return
-        start_net = start_values.get(simulate(net, drivers, instances, directions, functions, value_memo))
-        if start_net is not None:
-            matched['values'] += 1
-            boundary[net] = ('net', start_net, None)
-            return
+        candidates = []
+        if support(net, drivers, instances, directions, support_memo, EXACT_INPUTS) is not None:
+            candidates = start_values.get(simulate(net, drivers, instances, directions, functions, value_memo), [])
+        for start_net in candidates:
+            if same_function(net, start_net):
+                matched['values'] += 1
+                boundary[net] = ('net', start_net, None)
+                return
         cone.append(name)
         for input_pin, input_net in pins.items():
             if directions[cell][input_pin] == 'input':
@@ -280,10 +342,46 @@ def main():
     def net_name(net):
         return 'eco_net_' + re.sub(r'[^A-Za-z0-9]', '_', net)
 
+    # gates of the routed netlist that will drive nothing once the registers
+    # take the new cones, as the layout script then removes them
+    routed_loads = {}
+    for name, (cell, pins) in routed_instances.items():
+        for pin, net in pins.items():
+            if directions[cell].get(pin) == 'input':
+                routed_loads.setdefault(net, set()).add((name, pin))
+    kept = set()
+    for kind, reference, reference_pin in boundary.values():
+        if kind == 'net':
+            kept.add(reference)
+        elif kind == 'pin':
+            kept.add(routed_instances[reference][1][reference_pin])
+        else:
+            kept.add(reference)
+            for load, _ in routed_loads.get(reference, ()):
+                kept.add(routed_instances[load][1].get('Y'))
+    removed_loads = {(register, 'D') for register, _ in targets}
+    dead = set()
+    pending = [routed_instances[register][1]['D'] for register, _ in targets]
+    while pending:
+        net = pending.pop()
+        if net in kept or port_bit(net, routed_ports) or net not in routed_drivers \
+                or routed_loads.get(net, set()) - removed_loads:
+            continue
+        name, _ = routed_drivers[net]
+        cell, pins = routed_instances[name]
+        if sequential(cell) or name in dead:
+            continue
+        dead.add(name)
+        for pin, input_net in pins.items():
+            if directions[cell].get(pin) == 'input':
+                removed_loads.add((name, pin))
+                pending.append(input_net)
+
     with open(edits, 'w') as out:
         out.write('# generated by flow/eco_cone.py from the resynthesized netlist; do not edit\n')
         out.write(f'# cone of {" ".join(registers)}: {len(cone)} cells, {len(boundary)} start nets, '
-                  f'{matched["structure"]} matched by structure and {matched["values"]} by simulated values\n\n')
+                  f'{matched["structure"]} matched by structure and {matched["values"]} by their truth tables\n')
+        out.write(f'# gates of the release that will drive nothing: {len(dead)}\n\n')
         out.write('# nets of the cones\n')
         for net in sorted(n for n in seen if n not in boundary):
             out.write(f'eco_net {net_name(net)}\n')
@@ -307,8 +405,8 @@ def main():
             if net in boundary:
                 raise SystemExit(f'eco_cone: register {register} takes its data straight from {net}')
             out.write(f'eco_replace_data {{{register}}} D {net_name(net)}\n')
-    print(f'eco_cone: {len(registers)} registers, {len(cone)} cells, {len(boundary)} start nets, '
-          f'{matched["structure"]} nets matched by structure and {matched["values"]} by simulated values')
+    print(f'eco_cone: {len(registers)} registers, {len(cone)} cells, {len(dead)} gates left driving nothing, {len(boundary)} start nets, '
+          f'{matched["structure"]} nets matched by structure and {matched["values"]} by their truth tables')
 
 
 if __name__ == '__main__':

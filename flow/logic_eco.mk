@@ -43,9 +43,9 @@ ECO_REGISTERS = $(ECO_BUILD)/compare/registers.txt
 ECO_FLOW = $(ECO_BUILD)/flow
 ECO_EDITS = $(ECO_FLOW)/edits.tcl
 
-$(ECO_EDITS): $(ECO_REGISTERS) $(ECO_BUILD)/synth/ahe.v $(FLOW_BUILD)/synth/ahe.v $(FINAL)/ahe.def flow/eco_cone.py
+$(ECO_EDITS): $(ECO_REGISTERS) $(ECO_BUILD)/synth/ahe.v $(FINAL)/ahe.def flow/eco_cone.py
 	@mkdir -p $(dir $@)
-	python3 -B flow/eco_cone.py $(ECO_BUILD)/synth/ahe.v $(FLOW_BUILD)/synth/ahe.v $(FINAL)/ahe.v $(ECO_REGISTERS) $@ $(CI_SLOW_LIB_FILES)
+	python3 -B flow/eco_cone.py $(ECO_BUILD)/synth/ahe.v $(FINAL)/ahe.v $(ECO_REGISTERS) $@ $(CI_SLOW_LIB_FILES)
 
 .PHONY: eco-cone eco-layout eco-gds
 eco-cone: $(ECO_EDITS)
