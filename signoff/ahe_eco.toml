@@ -75,16 +75,17 @@ layers = ["V7", "M8", "V8", "M9"]
 except = ["u_ctl._1049_", "u_ctl._1052_"]
 reason = "gates of the release's B and R response logic that drive nothing after the ECO"
 
-# goals of the ECO, set from the cone of the patched synthesis: 6 cells copied
-# and 2 gates left driving nothing, 20 nets whose pins change, and up to as many
-# cells and nets again for the repairs of the new logic
+# goals of the ECO, set from the cone of the patched synthesis before the ECO
+# was run: 49 cells copied and 2 gates of the release left driving nothing,
+# 49 new nets and 79 nets of the release that gain loads, and room for a fifth
+# more cells for the repairs of the new logic
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 59
 
 [[goal]]
 figure = "cells_removed"
@@ -92,7 +93,7 @@ max = 2
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 150
 
 # closure margins of release 1.0
 [[goal]]
