@@ -14,8 +14,10 @@ report = json.load(open(sys.argv[2]))
 if status != '1' or report.get('verdict') != 'NOT-EQUIVALENT':
     sys.exit(f'changed_registers: eqcheck answered {status} ({report.get("verdict")}), not 1 (not equivalent)')
 comparison = report['comparison']
-if comparison['differences_truncated'] or comparison['compare_points_compared'] != comparison['compare_points_comparable']:
-    sys.exit('changed_registers: the comparison left points out')
+undecided = report.get('diagnosis', {}).get('undecided', 0)
+if comparison['differences_truncated'] or undecided or \
+        comparison['compare_points_compared'] != comparison['compare_points_comparable']:
+    sys.exit(f'changed_registers: the comparison left points out ({undecided} undecided)')
 registers = []
 for difference in comparison['differences']:
     golden = difference['golden']

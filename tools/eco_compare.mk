@@ -1,7 +1,9 @@
 # registers whose next state an ECO changes
 # eqcheck compares the release's synthesized netlist with the patched one
 # register by register; every difference must be a register's data, which the
-# ECO then copies, and the comparison must be complete.
+# ECO then copies, and the comparison must be complete. After it finds the
+# differences, eqcheck sometimes leaves points undecided, and never the same
+# run twice, so an incomplete answer is run again, three times at most.
 ECO_COMPARE_DIR = $(ECO_BUILD)/compare
 ECO_COMPARE_LIBS = $(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib))
 
@@ -9,9 +11,12 @@ $(ECO_COMPARE_DIR)/registers.txt: $(FLOW_BUILD)/synth/ahe.v $(ECO_BUILD)/synth/a
 	rm -rf $(ECO_COMPARE_DIR) && mkdir -p $(ECO_COMPARE_DIR)/in
 	cp $(FLOW_BUILD)/synth/ahe.v $(ECO_COMPARE_DIR)/in/release.v
 	cp $(ECO_BUILD)/synth/ahe.v $(ECO_COMPARE_DIR)/in/patched.v
-	cd $$(realpath $(ECO_COMPARE_DIR)) && { $(EQUIV_EXE) in/release.v in/patched.v --top ahe $(ECO_COMPARE_LIBS) --paired \
-	  --clock core_clk --clock ctl_clk --report compare.json --log compare_detail.log --threads $(EQUIV_THREADS) --wall 1800 \
-	  > compare.log 2>&1; echo $$? > compare.status; }
-	python3 -B tools/changed_registers.py $(ECO_COMPARE_DIR)/compare.status $(ECO_COMPARE_DIR)/compare.json > $@.new
+	for attempt in 1 2 3; do \
+	  ( cd $$(realpath $(ECO_COMPARE_DIR)) && { $(EQUIV_EXE) in/release.v in/patched.v --top ahe $(ECO_COMPARE_LIBS) --paired \
+	    --clock core_clk --clock ctl_clk --report compare.json --log compare_detail.log --threads $(EQUIV_THREADS) --wall 1800 \
+	    > compare.log 2>&1; echo $$? > compare.status; } ); \
+	  python3 -B tools/changed_registers.py $(ECO_COMPARE_DIR)/compare.status $(ECO_COMPARE_DIR)/compare.json > $@.new && break; \
+	  test $$attempt -lt 3 || exit 1; \
+	done
 	mv $@.new $@
 	cat $@
