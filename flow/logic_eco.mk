@@ -87,7 +87,7 @@ eco-views: $(ECO_FINAL)/ahe.gds macro-views
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)
 
 # the whole sign-off of the ECO layout, then the proof of its netlist against
-# the patched RTL, the own checks on it, the mutants of the new logic, the
+# the patched RTL, guided by the patched synthesis, the own checks on it, the mutants of the new logic, the
 # views read back and the power runs
 ECO_SIGNOFF_CONFIG = signoff/ahe_eco.toml
 ECO_SIGNOFF_OUT = build/signoff/eco
@@ -99,7 +99,7 @@ ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD)/checks CHECK_FLOORPLAN_DEF=$(FLOW_BUILD)/a
 eco-signoff: eco-views macro-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory equiv EQUIV_DB=$(ECO_FINAL)/ahe.odb EQUIV_DIR=$(ECO_BUILD)/equiv_final \
-	    EQUIV_RTL_LIST=$(ECO_RTL_LIST) || status=1; \
+	    EQUIV_RTL_LIST=$(ECO_RTL_LIST) EQUIV_STAGES=$(ECO_BUILD)/synth/stages || status=1; \
 	  $(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
 	  $(MAKE) --no-print-directory checks-selftest $(ECO_CHECKS) || status=1; \
 	  $(MAKE) --no-print-directory eco-mutants eco-mutants-bad || status=1; \
