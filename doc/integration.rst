@@ -3,6 +3,27 @@ Integration notes
 
 Viburnum-AHE is delivered as one hardened block, ``ahe``, for the ray-tracing unit. These notes give what the unit around it must provide and what it can rely on. The interface specification gives the behaviour at every port. Every figure below is of the routed layout ``l10_scan_by_leaf``, the one that is handed over, and names the check or record that measured it.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - Unmapped AXI4-Lite address
+     - Views
+   * - 1.0
+     - ``l10_scan_by_leaf``
+     - ``SLVERR``
+     - ``make release-1.0``, in ``build/flow/views/``
+   * - 1.1
+     - ``l10_decerr_eco``, a functional ECO on the routed layout of 1.0
+     - ``DECERR``
+     - ``make release-1.1``, in ``build/eco/views/``
+
+Release 1.1 carries one change. A read or write of an unmapped address completes with ``DECERR``, so that a driver can tell a hole in the address map from a refused access, which still answers ``SLVERR``. The interface specification gives the response of every access (AXI4-Lite registers). The ECO keeps the outline, the pins and their order, the power grid, the clock tree and the place of every cell of release 1.0. It adds 49 cells and removes 2, all in the control unit's response logic and the busy signal that it reads, and reroutes 138 nets. Sign-off found the outline, the pins and their order unchanged, and its worst slacks of release 1.1 differ from those of 1.0 by less than 1 ps (``runs/eco_decerr.rst``). The figures below are of release 1.0 and hold for release 1.1 unless a figure of ``l10_decerr_eco`` is given beside them.
+
 Views
 -----
 

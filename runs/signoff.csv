@@ -18,3 +18,22 @@ ahe,setup_slack_ns,0.044333
 ahe,synth_cells,35178
 ahe,timed_endpoints,39248
 ahe,wire_length_um,417267
+ahe_eco,bench_cycles_per_hit,2.346
+ahe_eco,bench_full_cycles_per_hit,2.346
+ahe_eco,bench_lanes,10
+ahe_eco,bench_quarter_cycles_per_hit,9.385
+ahe_eco,bench_window_end_ns,1823.39
+ahe_eco,bench_window_start_ns,763.812
+ahe_eco,cell_area_um2,6828.38
+ahe_eco,core_area_um2,19321.3
+ahe_eco,cycles_per_hit_8_lanes,2.9325
+ahe_eco,die_area_um2,19954.5
+ahe_eco,excepted_endpoints,0
+ahe_eco,exceptions,2
+ahe_eco,hold_slack_ns,0.013688
+ahe_eco,period_ns,1.176
+ahe_eco,power_mw,34.3233
+ahe_eco,setup_slack_ns,0.044188
+ahe_eco,synth_cells,35229
+ahe_eco,timed_endpoints,39248
+ahe_eco,wire_length_um,418090

@@ -1,0 +1,177 @@
+DECERR for unmapped addresses as a functional ECO (``l10_decerr_eco``, release 1.1)
+===================================================================================
+
+Release 1.0 answered every AXI4-Lite access to an unmapped address with ``SLVERR``, the same response as a write to a read-only register or a microcode access while ``ENABLE`` or ``BUSY`` is set. AXI defines ``DECERR`` for an address that decodes to no slave register, and a driver's error log can then tell a hole in the address map from a refused access. Release 1.1 answers unmapped addresses with ``DECERR`` and keeps ``SLVERR`` for the two refusals. A read still returns zero and a write still changes nothing.
+
+The change was made as an ECO on the routed database of ``l10_scan_by_leaf``, with the RTL and bench of release 1.0 left as they are. ``eco/decerr_rtl.patch`` changes the write and read response chains of ``ahe_ctl.sv``, and ``eco/decerr_tb.patch`` adds the bench test ``responses`` (run as ``+test=axi,responses``, since the configuration takes at most 12 bench runs). It tries every row of the response table in the interface specification on B and R, with AW before W, W before AW and both together, every address one bit away from a register, the refusals while enabled and while busy, and a read and a write in the first control cycle after each of the control reset, the core reset and both. ``make eco-src`` applies both patches to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``.
+
+The ECO stage
+-------------
+
+``make eco-gds`` runs these steps from the committed files, each under a content stamp:
+
+#. The patched copy is synthesized with the script and constraints of release 1.0.
+#. The synthesized netlists of release 1.0 and of the patched copy are compared register by register. Of 19,979 compare points, exactly two registers' data inputs differ, ``u_ctl.axi_bresp[0]`` and ``u_ctl.axi_rresp[0]``, the low bits of the two responses.
+#. ``flow/eco_cone.py`` walks the fan-in of those two data inputs in the new netlist back to registers, macros and ports, and stops at every net that the routed netlist already has. A net counts as present when its structure back to registers and ports is the same, buffers aside (60 nets), or when both depend on the same 20 or fewer registers and ports and agree on the full truth table (18 nets). The cone holds 49 cells, and it leaves 2 gates of release 1.0 driving nothing.
+#. ``flow/logic_eco.tcl`` reads the routed database, creates the 49 cells and their nets, moves the two data pins onto the new cones and removes the 2 dead gates. Every cell of release 1.0 is then locked and marked don't-touch, and so is every net that the edits did not change. The new cells start at the mean of the pins that they connect to and are legalized into free sites, and the repairs for slew, setup (30 ps margin) and hold (15 ps margin) act on the new cells and the changed nets alone. The global route runs as an incremental session, the wires of the 131 changed nets are removed, and the detailed router wires them again while every other wire stays. Antennas are checked, the rows are filled again, and the database, DEF and netlist are written.
+#. The make flow's merge writes the GDS from the DEF.
+
+The goals were set in ``signoff/ahe_eco.toml`` from the cone before this run: no cell moved, at most 59 cells added (the 49 of the cone and a fifth more for repairs), at most 2 removed, and at most 150 nets rerouted (49 new nets, 79 nets of release 1.0 that gain loads, and the replaced data nets). The removed gates stand under ``[frozen] except`` with their reason.
+
+Two wrong first cones
+---------------------
+
+The first cone matched nets by structure alone, and copied 91 cells. 49 of them rebuilt the texel unit's busy signal, which the new synthesis had shaped differently. Matching by the values of 256 random patterns then cut the cone to 6 cells, but sign-off's equivalence check failed on both registers and the bench failed on the ECO netlist::
+
+   FAIL  equiv        5 of 6 items passed, 460 s
+           fail registers: 2 of 8834 registers' next states differ from the synthesised netlist: u_ctl.axi_bresp[0], u_ctl.axi_rresp[0]
+
+A wide address decode is 0 in nearly every random pattern, so two different decodes had the same values. Each match by values now needs the full truth table. That version still failed on ``u_ctl.axi_rresp[0]``. The matches were made against the synthesized netlist of release 1.0 and then looked up by name in the routed one, and the layout flow's repairs had replaced an inverter pair there: the routed net ``u_ctl._0301_`` keeps its name and its driver, an inverter, but that inverter now reads the register output that the pair inverted twice, so the net carries the opposite value. The cone is now matched against the routed netlist itself, and sign-off's equivalence check passed on the result.
+
+Results
+-------
+
+.. list-table:: Frozen figures (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - ``l10_decerr_eco``
+   * - cells moved
+     - 0
+     - 0
+   * - cells added
+     - at most 59
+     - 49
+   * - cells removed
+     - at most 2
+     - 2 (``u_ctl._1049_``, an AND3, and ``u_ctl._1052_``, an AND2)
+   * - cells resized
+     - none set
+     - 0
+   * - nets rerouted
+     - at most 150
+     - 138
+
+The 49 cells are 28 in the control unit's response logic, 20 that rebuild the texel unit's busy signal and one gate at the top level of that signal. The busy signal of release 1.0 is still in place, but its tree depends on more than 160 registers, which is beyond the truth-table proof, and its shape differs from the new synthesis, so it was copied.
+
+.. list-table:: Timing before and after (sign-off, both modes)
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - ``l10_scan_by_leaf`` (1.0)
+     - ``l10_decerr_eco`` (1.1)
+   * - setup at SS, func
+     - at least +30 ps
+     - +44.3 ps
+     - +44.2 ps
+   * - setup at FF, func
+     - none
+     - +237.4 ps
+     - +237.5 ps
+   * - setup at TT, func
+     - none
+     - +177.8 ps
+     - +177.1 ps
+   * - hold at SS, func and shift
+     - none
+     - +31.3 ps
+     - +31.1 ps
+   * - hold at FF, func and shift
+     - at least +10 ps
+     - +13.7 ps
+     - +13.7 ps
+   * - setup at SS, shift
+     - none
+     - +6,367.9 ps
+     - +6,367.2 ps
+
+The whole ``signoff run signoff/ahe_eco.toml --record`` ran on this layout within ``make eco-signoff`` in a fresh clone of commit ``347b9e3``, with an empty home, after ``make signoff`` in the same clone had rebuilt release 1.0 and passed its whole sign-off. It took 24 minutes with eight jobs:
+
+::
+
+   PASS  frozen       11 of 11 items passed, 325 s
+           note: placement: frozen.except allows 2 changes
+   PASS  equiv        6 of 6 items passed, 333 s
+   equiv registers pass 8834 of 8834 registers' next states proved equal to the synthesised netlist
+   PASS  slack        36 of 36 items passed, 368 s
+   PASS  lvs          7 of 7 items passed, 483 s
+   PASS  bench        16 of 16 items passed, 1092 s
+   PASS  gatesim      24 of 24 items passed, 1323 s
+   PASS  drc          3 of 3 items passed, 1326 s
+   PASS  ir           2 of 2 items passed, 1341 s
+   PASS  mutants      2 of 2 items passed, 1429 s
+   PASS  rtl          7 of 7 items passed, 1430 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=35229 cell_area_um2=6828.4 wire_length_um=4.1809e+05 power_mw=34.323 setup_slack_ns=0.044188 hold_slack_ns=0.013688 ...
+   SIGNOFF PASS ahe_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The bench ran on the patched RTL and on the ECO netlist, and the mutants on the patched RTL. The lock comparison had nothing to read in the clone and was not applicable there. It passed in the working checkout (``signoff run signoff/ahe_eco.toml --only lock,design,bench``). The figures of release 1.0 in the tables are those of the same clone's sign-off of ``l10_scan_by_leaf``, which equal ``runs/signoff.csv``.
+
+.. list-table:: Other figures (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - ``l10_scan_by_leaf`` (1.0)
+     - ``l10_decerr_eco`` (1.1)
+   * - synthesized cells
+     - 35,178
+     - 35,229 (the patched synthesis)
+   * - logic cells on the layout
+     - 35,111
+     - 35,157
+   * - standard-cell area
+     - 6,824.1 um\ :sup:`2`
+     - 6,828.4 um\ :sup:`2`
+   * - wire length
+     - 417,267 um
+     - 418,090 um
+   * - power at full load, TT (estimate)
+     - 34.322 mW
+     - 34.323 mW
+   * - static drop, VDD and VSS (estimate)
+     - 2.34% and 2.31%
+     - 2.34% and 2.31%
+   * - mutants caught, all and control
+     - 96.7% and 75%
+     - 96.7% and 75%
+
+Own checks on the ECO layout
+----------------------------
+
+``make eco-signoff`` runs the own scripts on release 1.1 after its sign-off: the proof of the routed netlist against the patched RTL, ``make checks`` and its self-test on the ECO layout, the mutants of the new logic, the views read back and the power runs. The lines below come from that run in the clone, except the mutants, the views and the proof, which ran in the working checkout on the same layout (its DEF equals the clone's byte for byte):
+
+::
+
+   CHECK outline PASS ratio 1.588, utilization 53.1% (limit 1.6 within 1%, 53% within 1 point)
+   CHECK vt_share PASS 1.7% SLVT of 45576 cells (limit 35%)
+   CHECK gated_flops PASS 100.0% of 8825 flops gated (limit >= 92%)
+   CHECK clock_tree PASS insertion 334 ps, skew 60 ps, extracted (limit 350 ps, 80 ps)
+   CHECK reset_x PASS 0 unknown control outputs in 129 cycles (limit 0)
+   CHECK scan_shift PASS 8 chains of 1103 to 1104 flops, 64 bits each (limit every chain shifts)
+   CHECK idle_selects PASS 0 selects in the idle window, 2 context and 1 microcode macros for one hit
+   CHECK power_ratios PASS full 15.382 mW, quarter 4.449 mW, idle 0.129 mW, quarter 28.9%, idle 0.8% (limit idle 15%, quarter 40% of full load)
+   CHECK eco_mutants PASS 18 of 18 killed (limit every mutant killed)
+
+The reset and select checks ran on the patched RTL and bench. The outline is judged on the floorplan of release 1.0, which the ECO keeps.
+
+The proof of the ECO's routed netlist against the patched RTL, with ``scan_en`` held at 0 and the macros compared at their pins, first ran with the synthesis stages of release 1.0 as its hints and ended inconclusive after 9 minutes, with no relation found between the registers. With the stages of the patched synthesis, which ``make eco-signoff`` now passes (commit ``be1dad8``), it passed in a minute::
+
+   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ...
+
+``make eco-views`` wrote the views of release 1.1 into ``build/eco/views/``, and ``make views-check`` read them back against the clone's sign-off report of the same layout::
+
+   CHECK views_files PASS 9 of 9 views (limit every view)
+   CHECK views_gds PASS 1 top cells (ahe), 178.035 x 112.082 um (limit one top cell ahe on the die of ahe.def)
+   CHECK views_lef PASS 178.035 x 112.082 um, 457 signal pins on M4 M5 on their sides, VDD 14 and VSS 14 straps on M9, M1 to M9 blocked
+   CHECK views_timing PASS 8 slacks within the tolerance (limit 2.0 ps of sign-off's)
+   CHECK views_liberty PASS 48 port slacks agree
+
+Not run to its end: ``make eco-signoff`` in the clone still fails as a whole, because its proof ran with the release's hints before commit ``be1dad8``. Its self-test of the own checks, the views check on bad views and the power report by cell class had not ended when this record was written, and no run of ``make eco-signoff`` at or after commit ``be1dad8`` has been made. ``make eco-mutants-bad`` passed in the working checkout.
+
+Unchecked and open
+------------------
+
+The sign-off's own mutant draw put no mutant into the new lines of ``ahe_ctl.sv``. ``make eco-mutants`` therefore runs 18 hand-written mutants of those lines (``tests/cases/eco_mutants/``) through the patched bench, and all 18 are killed; ``make eco-mutants-bad`` shows that the check reports an equivalent rewrite as a survivor and fails. The mutants use one seed, and the unmapped writes carry mostly the data ``FFFF_FFFF``. The 20 copied cells of the busy signal duplicate logic that release 1.0 already has.
