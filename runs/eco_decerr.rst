@@ -87,28 +87,29 @@ The 49 cells are 28 in the control unit's response logic, 20 that rebuild the te
      - +6,367.9 ps
      - +6,367.2 ps
 
-The whole ``signoff run signoff/ahe_eco.toml --record`` ran on this layout within ``make eco-signoff`` in a fresh clone of commit ``347b9e3``, with an empty home, after ``make signoff`` in the same clone had rebuilt release 1.0 and passed its whole sign-off. It took 24 minutes with eight jobs:
+The whole ``signoff run signoff/ahe_eco.toml --release`` ran on this layout within ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit ``6bdd8ab``, with an empty home and nothing else running, after the same run had rebuilt release 1.0 and passed its whole sign-off. It took 16 minutes with eight jobs (excerpt; the notes of the other checks are left out):
 
 ::
 
-   PASS  frozen       11 of 11 items passed, 325 s
+   signoff 1.6d: ahe_eco (block, asap7); logs in build/signoff/eco
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  equiv        6 of 6 items passed, 160 s
+   PASS  frozen       11 of 11 items passed, 162 s
            note: placement: frozen.except allows 2 changes
-   PASS  equiv        6 of 6 items passed, 333 s
-   equiv registers pass 8834 of 8834 registers' next states proved equal to the synthesised netlist
-   PASS  slack        36 of 36 items passed, 368 s
-   PASS  lvs          7 of 7 items passed, 483 s
-   PASS  bench        16 of 16 items passed, 1092 s
-   PASS  gatesim      24 of 24 items passed, 1323 s
-   PASS  drc          3 of 3 items passed, 1326 s
-   PASS  ir           2 of 2 items passed, 1341 s
-   PASS  mutants      2 of 2 items passed, 1429 s
-   PASS  rtl          7 of 7 items passed, 1430 s
+   PASS  slack        36 of 36 items passed, 166 s
+   PASS  bench        16 of 16 items passed, 199 s
+   PASS  lvs          7 of 7 items passed, 246 s
+   PASS  gatesim      24 of 24 items passed, 623 s
+   PASS  ir           2 of 2 items passed, 662 s
+   PASS  drc          3 of 3 items passed, 662 s
+   PASS  mutants      2 of 2 items passed, 718 s
+   PASS  rtl          7 of 7 items passed, 891 s
+           note: not a full proof: 390 of 28505 compare points rest on 20000 random cycles ...
    PASS  goals        9 of 9 items passed, 0 s
-   N/A   record       19 figures were written to runs/signoff.csv, not compared
-   figures: ... synth_cells=35229 cell_area_um2=6828.4 wire_length_um=4.1809e+05 power_mw=34.323 setup_slack_ns=0.044188 hold_slack_ns=0.013688 ...
-   SIGNOFF PASS ahe_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ahe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The bench ran on the patched RTL and on the ECO netlist, and the mutants on the patched RTL. The lock comparison had nothing to read in the clone and was not applicable there. It passed in the working checkout (``signoff run signoff/ahe_eco.toml --only lock,design,bench``). The figures of release 1.0 in the tables are those of the same clone's sign-off of ``l10_scan_by_leaf``, which equal ``runs/signoff.csv``.
+Its figures equal those of the earlier ``--record`` run in a clone of commit ``347b9e3`` (24 minutes, beside a continuous-integration run), which wrote the ``ahe_eco`` rows of ``runs/signoff.csv``; the ``record`` check compared them. The bench ran on the patched RTL and on the ECO netlist, and the mutants on the patched RTL. The lock comparison had nothing to read in the clone and was not applicable there. It passed in the working checkout (``signoff lock``, and ``signoff run signoff/ahe_eco.toml --only lock,design,bench``). The figures of release 1.0 in the tables are those of the same clone's sign-off of ``l10_scan_by_leaf``, which equal ``runs/signoff.csv``.
 
 .. list-table:: Other figures (sign-off)
    :header-rows: 1
@@ -141,7 +142,7 @@ The bench ran on the patched RTL and on the ECO netlist, and the mutants on the 
 Own checks on the ECO layout
 ----------------------------
 
-``make eco-signoff`` runs the own scripts on release 1.1 after its sign-off: the proof of the routed netlist against the patched RTL, ``make checks`` and its self-test on the ECO layout, the mutants of the new logic, the views read back and the power runs. The lines below come from that run in the clone, except the mutants, the views and the proof, which ran in the working checkout on the same layout (its DEF equals the clone's byte for byte):
+``make eco-signoff`` runs the own scripts on release 1.1 after its sign-off: the proof of the routed netlist against the patched RTL, ``make checks`` and its self-test on the ECO layout, the mutants of the new logic and their bad case, the views read back and their bad views, and the power runs. All passed in the run above, and the target exited 0. The lines below come from it:
 
 ::
 
@@ -153,23 +154,28 @@ Own checks on the ECO layout
    CHECK scan_shift PASS 8 chains of 1103 to 1104 flops, 64 bits each (limit every chain shifts)
    CHECK idle_selects PASS 0 selects in the idle window, 2 context and 1 microcode macros for one hit
    CHECK power_ratios PASS full 15.382 mW, quarter 4.449 mW, idle 0.129 mW, quarter 28.9%, idle 0.8% (limit idle 15%, quarter 40% of full load)
+   checks-selftest: every check failed on its bad input
    CHECK eco_mutants PASS 18 of 18 killed (limit every mutant killed)
+   selftest eco_mutants: the check failed on its equivalent mutant
 
 The reset and select checks ran on the patched RTL and bench. The outline is judged on the floorplan of release 1.0, which the ECO keeps.
 
-The proof of the ECO's routed netlist against the patched RTL, with ``scan_en`` held at 0 and the macros compared at their pins, first ran with the synthesis stages of release 1.0 as its hints and ended inconclusive after 9 minutes, with no relation found between the registers. With the stages of the patched synthesis, which ``make eco-signoff`` now passes (commit ``be1dad8``), it passed in a minute::
+The proof of the ECO's routed netlist against the patched RTL, with ``scan_en`` held at 0 and the macros compared at their pins, takes the synthesis stages of the patched copy as its hints (commit ``be1dad8``), and passed in 30 seconds::
 
    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ...
 
-``make eco-views`` wrote the views of release 1.1 into ``build/eco/views/``, and ``make views-check`` read them back against the clone's sign-off report of the same layout::
+With the stages of release 1.0 as its hints, in an earlier run, it had ended inconclusive after 9 minutes, with no relation found between the registers.
+
+``make eco-views`` wrote the views of release 1.1 into ``build/eco/views/``, each corner's timing view in a session of its own and from constraints without a port driver, and ``make views-check`` read them back against the sign-off report of the same layout::
 
    CHECK views_files PASS 9 of 9 views (limit every view)
    CHECK views_gds PASS 1 top cells (ahe), 178.035 x 112.082 um (limit one top cell ahe on the die of ahe.def)
    CHECK views_lef PASS 178.035 x 112.082 um, 457 signal pins on M4 M5 on their sides, VDD 14 and VSS 14 straps on M9, M1 to M9 blocked
    CHECK views_timing PASS 8 slacks within the tolerance (limit 2.0 ps of sign-off's)
    CHECK views_liberty PASS 48 port slacks agree
+   views check rejected every bad view, as it must
 
-Not run to its end: ``make eco-signoff`` in the clone still fails as a whole, because its proof ran with the release's hints before commit ``be1dad8``. Its self-test of the own checks, the views check on bad views and the power report by cell class had not ended when this record was written, and no run of ``make eco-signoff`` at or after commit ``be1dad8`` has been made. ``make eco-mutants-bad`` passed in the working checkout.
+The power report by cell class on the ECO layout gave 15.382 mW in the standard cells at full load (release 1.0: 15.381 mW), of which 2.755 mW in the clock network, and 0.129 mW idle.
 
 Unchecked and open
 ------------------
