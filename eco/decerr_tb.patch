@@ -1,5 +1,5 @@
 diff --git a/tb/ahe_tb.sv b/tb/ahe_tb.sv
-index feccb67..5295685 100644
+index feccb67..466b762 100644
 --- a/tb/ahe_tb.sv
 +++ b/tb/ahe_tb.sv
 @@ -16,6 +16,7 @@ module ahe_tb;
@@ -136,7 +136,7 @@ index feccb67..5295685 100644
      end
      foreach (read_only[i]) begin
        read_register(read_only[i], data);
-@@ -1786,6 +1814,291 @@ module ahe_tb;
+@@ -1786,6 +1814,307 @@ module ahe_tb;
      check_counters("at the end");
    endtask
  
@@ -169,11 +169,15 @@ index feccb67..5295685 100644
 +    endcase
 +  endfunction
 +
++  // Each write carries the given word, or with fresh set a new random word.
 +  task automatic unmapped_accesses(bit [15:0] addresses[$], bit [31:0] data, write_order_t order,
-+                                   string what);
++                                   string what, bit fresh = 1'b0);
++    bit [31:0] word;
 +    foreach (addresses[i]) begin
-+      write_expect(addresses[i], data, DECERR,
-+                   $sformatf("%s, %s, write %s", what, order_name(order), address_kind(addresses[i])),
++      word = fresh ? random_word() : data;
++      write_expect(addresses[i], word, DECERR,
++                   $sformatf("%s, %s, write of %08h %s", what, order_name(order), word,
++                             address_kind(addresses[i])),
 +                   order);
 +      read_expect(addresses[i], 32'd0, 32'hFFFF_FFFF, DECERR,
 +                  $sformatf("%s, read %s", what, address_kind(addresses[i])));
@@ -185,6 +189,12 @@ index feccb67..5295685 100644
 +    read_expect(ADDR_ENTRY_PC, 32'(entry_pc), 32'h1FF, OKAY, {what, ", ENTRY_PC"});
 +    read_expect(ADDR_STEP_LIMIT, 32'(step_limit), 32'hFF, OKAY, {what, ", STEP_LIMIT"});
 +  endtask
++
++  // A write of all ones and one of all zeros, each checked before the other,
++  // together change some bit of any register that an address reaches.
++  function automatic bit [31:0] pattern(int index, bit [31:0] first);
++    return index == 0 ? first : ~first;
++  endfunction
 +
 +  // the holding register shows only through a commit
 +  task automatic check_holding(bit [31:0] expected, string what);
@@ -210,7 +220,8 @@ index feccb67..5295685 100644
 +                   $sformatf("UCODE_HI %s, %s", why, order_name(order)), order);
 +      read_expect(ucode_lo(REFUSED_PC), 32'd0, 32'hFFFF_FFFF, SLVERR, {"UCODE_LO read ", why});
 +      read_expect(ucode_hi(REFUSED_PC), 32'd0, 32'hFFFF_FFFF, SLVERR, {"UCODE_HI read ", why});
-+      unmapped_accesses(unmapped, data, order, why);
++      unmapped_accesses(unmapped, pattern(o, data), order, why, o == 2);
++      check_control_kept($sformatf("after unmapped writes %s, %s", why, order_name(order)));
 +    end
 +  endtask
 +
@@ -327,13 +338,13 @@ index feccb67..5295685 100644
 +      read_expect(ucode_lo(pc), word[31:0], 32'hFFFF_FFFF, OKAY, "UCODE_LO read while allowed");
 +      read_expect(ucode_hi(pc), word[63:32], 32'hFFFF_FFFF, OKAY, "UCODE_HI read while allowed");
 +
-+      // unmapped addresses change nothing
-+      unmapped_accesses(unmapped, 32'hFFFF_FFFF, order, "unmapped");
-+      check_control_kept("after unmapped writes");
-+      check_holding(holding, "after unmapped writes");
++      // unmapped addresses change nothing, with all ones, all zeros and random words
++      unmapped_accesses(unmapped, pattern(o, 32'hFFFF_FFFF), order, "unmapped", o == 2);
++      check_control_kept({"after unmapped writes, ", order_name(order)});
++      check_holding(holding, {"after unmapped writes, ", order_name(order)});
++      for (int i = 0; i < UCODE_DEPTH; i++)
++        if (touched[i]) verify_instruction(i, {"after unmapped writes, ", order_name(order)});
 +    end
-+    for (int i = 0; i < UCODE_DEPTH; i++)
-+      if (touched[i]) verify_instruction(i, "after unmapped writes");
 +
 +    phase("microcode refused while enabled");
 +    set_enable(1'b1);
@@ -359,12 +370,17 @@ index feccb67..5295685 100644
 +    for (int i = 0; i < UCODE_DEPTH; i++)
 +      if (touched[i]) verify_instruction(i, "after refused microcode accesses");
 +
-+    phase("every address one bit away from a register");
-+    unmapped_accesses(neighbours, 32'hFFFF_FFFF, AW_WITH_W, "one bit away from a register");
-+    check_control_kept("after writes one bit away from a register");
-+    check_holding(holding, "after writes one bit away from a register");
-+    for (int i = 0; i < UCODE_DEPTH; i++)
-+      if (touched[i]) verify_instruction(i, "after writes one bit away from a register");
++    for (int o = 0; o < 3; o++) begin
++      order = write_order_t'((o + 2) % 3);
++      phase({"every address one bit away from a register, ", order_name(order)});
++      unmapped_accesses(neighbours, pattern(o, 32'hFFFF_FFFF), order, "one bit away from a register",
++                        o == 2);
++      check_control_kept({"after writes one bit away from a register, ", order_name(order)});
++      check_holding(holding, {"after writes one bit away from a register, ", order_name(order)});
++      for (int i = 0; i < UCODE_DEPTH; i++)
++        if (touched[i])
++          verify_instruction(i, {"after writes one bit away from a register, ", order_name(order)});
++    end
 +
 +    phase("responses held until ready");
 +    pair_expect(16'h0804, 32'hFFFF_FFFF, DECERR, 16'h1003, 32'd0, 32'hFFFF_FFFF, DECERR, 3,
@@ -384,7 +400,7 @@ index feccb67..5295685 100644
 +        holding = 32'h0BAD_F00D;
 +        reset_with_pair(kinds[k], 16'h1005, 32'hFFFF_FFFF, DECERR, 16'h2000, 32'd0, 32'hFFFF_FFFF,
 +                        DECERR);
-+        reset_with_pair(kinds[k], 16'h0001, 32'hFFFF_FFFF, DECERR, ucode_hi(SCRATCH_PC),
++        reset_with_pair(kinds[k], 16'h0001, random_word(), DECERR, ucode_hi(SCRATCH_PC),
 +                        ucode[SCRATCH_PC][63:32], 32'hFFFF_FFFF, OKAY);
 +        data = random_word();
 +        reset_with_pair(kinds[k], ucode_hi(SCRATCH_PC), data, OKAY, 16'h1001, 32'd0,
@@ -403,7 +419,7 @@ index feccb67..5295685 100644
 +                        DECERR);
 +        check_reset_values({"after an unmapped write in the first cycle after the ", kinds[k]});
 +        set_step_limit(200);
-+        reset_with_pair(kinds[k], 16'h0100, 32'hFFFF_FFFF, DECERR, ADDR_STEP_LIMIT, 32'd64, 32'hFF,
++        reset_with_pair(kinds[k], 16'h0100, 32'd0, DECERR, ADDR_STEP_LIMIT, 32'd64, 32'hFF,
 +                        OKAY);
 +        check_reset_values({"after an unmapped write in the first cycle after the ", kinds[k]});
 +        reset_with_pair(kinds[k], ADDR_STEP_LIMIT, 32'h2A, OKAY, 16'h0009, 32'd0, 32'hFFFF_FFFF,
@@ -428,7 +444,7 @@ index feccb67..5295685 100644
    // programs: every operation, each cause of a defer, branches and the step limit
    task automatic run_case(string name, int pc, int limit, int count, bit [31:0] field,
                            int matching);
-@@ -2214,9 +2527,29 @@ module ahe_tb;
+@@ -2214,9 +2543,29 @@ module ahe_tb;
      check_counters("at the end");
    endtask
  
@@ -458,7 +474,7 @@ index feccb67..5295685 100644
      core_rst_n = 1'b0;
      ctl_rst_n = 1'b0;
      scan_en = 1'b0;
-@@ -2343,21 +2676,15 @@ module ahe_tb;
+@@ -2343,21 +2692,15 @@ module ahe_tb;
      $display("TEST %s seed %0d period %.3f ns", test_name, seed, period_ns);
  
      power_on();

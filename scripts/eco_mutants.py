@@ -18,6 +18,7 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--jobs", type=int, default=2)
 parser.add_argument("--timeout", type=int, default=300)
 parser.add_argument("--model", action="append", default=[])
+parser.add_argument("--seed", action="append", type=int, default=[], help="bench seed; a mutant must fail at each")
 parser.add_argument("patches", nargs="*")
 arguments = parser.parse_args()
 
@@ -80,11 +81,11 @@ def prepare(name, patch):
     return folder, ""
 
 
-def simulate(folder):
-    log = folder / "run.log"
+def simulate(folder, seed):
+    log = folder / f"run_seed{seed}.log"
     start = time.monotonic()
     with open(log, "w") as output:
-        process = subprocess.Popen(["bash", "-c", command], cwd=folder, stdout=output,
+        process = subprocess.Popen(["bash", "-c", f"{command} +seed={seed}"], cwd=folder, stdout=output,
                                    stderr=subprocess.STDOUT, start_new_session=True)
         try:
             status = process.wait(timeout=arguments.timeout)
@@ -97,10 +98,13 @@ def simulate(folder):
     results = [line.strip() for line in lines if line.startswith("BENCH ")]
     failures = [line for line in lines if line.startswith("FAIL ")]
     relative = os.path.relpath(log, root)
+    started = [line.split() for line in lines if line.startswith("TEST ")]
 
     # only the bench's own failure kills a mutant
     if status is None:
         return "error", seconds, f"no result within {arguments.timeout} s, see {relative}"
+    if started and (len(started[0]) < 4 or started[0][2] != "seed" or started[0][3] != str(seed)):
+        return "error", seconds, f"the bench did not take seed {seed} ({' '.join(started[0])}), see {relative}"
     if "BENCH FAIL" in results:
         return "failed", seconds, failures[0] if failures else "BENCH FAIL"
     if results and results[-1] == "BENCH PASS" and status == 0:
@@ -112,11 +116,24 @@ def simulate(folder):
     return "error", seconds, f"no bench result, exit {status}, see {relative}"
 
 
+# one copy a mutant, run at every seed
 def run(name, patch):
     folder, problem = prepare(name, patch)
     if folder is None:
-        return "error", 0.0, problem
-    return simulate(folder)
+        return [("error", 0.0, problem)] * len(seeds)
+    return [simulate(folder, seed) for seed in seeds]
+
+
+def verdict(outcomes):
+    kinds = [outcome for outcome, _, _ in outcomes]
+    if "error" in kinds:
+        return "error"
+    return "killed" if all(kind == "failed" for kind in kinds) else "survived"
+
+
+def show(label, outcomes):
+    for seed, (outcome, seconds, detail) in zip(seeds, outcomes):
+        print(f"  seed {seed:<4}{outcome:<8}{label:<30}{seconds:6.1f} s  {detail}", flush=True)
 
 
 if not command:
@@ -125,13 +142,17 @@ if not command:
 if not arguments.patches:
     print(f"CHECK eco_mutants FAIL no mutants {LIMIT}")
     sys.exit(1)
+seeds = arguments.seed or [1]
+if len(set(seeds)) != len(seeds):
+    print(f"CHECK eco_mutants FAIL a seed is given twice {LIMIT}")
+    sys.exit(1)
 work.mkdir(parents=True, exist_ok=True)
 
-# unmutated copy first
-outcome, seconds, detail = run("unmutated", None)
-print(f"{outcome:<9}{'unmutated':<30}{seconds:6.1f} s  {detail}", flush=True)
-if outcome != "passed":
-    print(f"CHECK eco_mutants FAIL the unmutated copy does not pass the bench {LIMIT}")
+# unmutated copy first, which must pass at every seed
+outcomes = run("unmutated", None)
+show("unmutated", outcomes)
+if any(outcome != "passed" for outcome, _, _ in outcomes):
+    print(f"CHECK eco_mutants FAIL the unmutated copy does not pass the bench at every seed {LIMIT}")
     sys.exit(1)
 
 # mutants
@@ -139,19 +160,21 @@ names = [Path(patch).stem for patch in arguments.patches]
 if len(set(names)) != len(names):
     print(f"CHECK eco_mutants FAIL two mutants have one name {LIMIT}")
     sys.exit(1)
-verdicts = {"failed": "killed", "passed": "survived", "error": "error"}
+# a mutant is killed only when the bench fails at every seed
 tally = {"killed": 0, "survived": 0, "error": 0}
 start = time.monotonic()
 with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-    for name, (outcome, seconds, detail) in zip(names, pool.map(run, names, arguments.patches)):
-        verdict = verdicts[outcome]
-        tally[verdict] += 1
-        print(f"{verdict:<9}{name:<30}{seconds:6.1f} s  {detail}", flush=True)
+    for name, outcomes in zip(names, pool.map(run, names, arguments.patches)):
+        result = verdict(outcomes)
+        tally[result] += 1
+        print(f"{result:<9}{name:<30}{sum(seconds for _, seconds, _ in outcomes):6.1f} s", flush=True)
+        show(name, outcomes)
 wall = time.monotonic() - start
 
 total = len(names)
-summary = f"{tally['killed']} of {total} killed"
-print(f"mutants: {total} in {wall:.1f} s, {arguments.jobs} at once")
+seed_list = ", ".join(str(seed) for seed in seeds)
+summary = f"{tally['killed']} of {total} killed at seed{'s' if len(seeds) > 1 else ''} {seed_list}"
+print(f"mutants: {total} at {len(seeds)} seed{'s' if len(seeds) > 1 else ''} in {wall:.1f} s, {arguments.jobs} at once")
 if tally["killed"] == total:
     print(f"CHECK eco_mutants PASS {summary} {LIMIT}")
     sys.exit(0)
