@@ -3,7 +3,7 @@ DECERR for unmapped addresses as a functional ECO (``l10_decerr_eco``, release 1
 
 Release 1.0 answered every AXI4-Lite access to an unmapped address with ``SLVERR``, the same response as a write to a read-only register or a microcode access while ``ENABLE`` or ``BUSY`` is set. AXI defines ``DECERR`` for an address that decodes to no slave register, and a driver's error log can then tell a hole in the address map from a refused access. Release 1.1 answers unmapped addresses with ``DECERR`` and keeps ``SLVERR`` for the two refusals. A read still returns zero and a write still changes nothing.
 
-The change was made as an ECO on the routed database of ``l10_scan_by_leaf``, with the RTL and bench of release 1.0 left as they are. ``eco/decerr_rtl.patch`` changes the write and read response chains of ``ahe_ctl.sv``, and ``eco/decerr_tb.patch`` adds the bench test ``responses`` (run as ``+test=axi,responses``, since the configuration takes at most 12 bench runs). It tries every row of the response table in the interface specification on B and R, with AW before W, W before AW and both together, every address one bit away from a register, the refusals while enabled and while busy, and a read and a write in the first control cycle after each of the control reset, the core reset and both. ``make eco-src`` applies both patches to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``.
+The change was made as an ECO on the routed database of ``l10_scan_by_leaf``, with the RTL and bench of release 1.0 left as they are. ``eco/decerr_rtl.patch`` changes the write and read response chains of ``ahe_ctl.sv``, and ``eco/decerr_tb.patch`` adds the bench test ``responses`` (run as ``+test=axi,responses``, since the configuration takes at most 12 bench runs). It tries every row of the response table in the interface specification on B and R, with AW before W, W before AW and both together, every address one bit away from a register, the refusals while enabled and while busy, and a read and a write in the first control cycle after each of the control reset, the core reset and both. Since commit ``a64168c`` every unmapped address and every address one bit away from a register is written with all ones, all zeros and random words, one pattern in each write order, and the control registers are read back after each pattern; the holding register and the microcode are read back after each pattern while microcode may be written. Of two writes of all ones and all zeros, each checked before the other, one changes some bit of any register that the address reaches, whatever it holds. Before that commit most unmapped writes carried ``FFFF_FFFF``. ``make eco-src`` applies both patches to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``.
 
 The ECO stage
 -------------
@@ -87,29 +87,29 @@ The 49 cells are 28 in the control unit's response logic, 20 that rebuild the te
      - +6,367.9 ps
      - +6,367.2 ps
 
-The whole ``signoff run signoff/ahe_eco.toml --release`` ran on this layout within ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit ``6bdd8ab``, with an empty home and nothing else running, after the same run had rebuilt release 1.0 and passed its whole sign-off. It took 16 minutes with eight jobs (excerpt; the notes of the other checks are left out):
+The whole ``signoff run signoff/ahe_eco.toml --release`` ran on this layout within ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit ``a64168c``, with an empty home and nothing else running, after the same run had rebuilt release 1.0 and passed its whole sign-off. It took 12 minutes with eight jobs (excerpt; the notes of the other checks are left out):
 
 ::
 
    signoff 1.6d: ahe_eco (block, asap7); logs in build/signoff/eco
    N/A   lock         there is no ../shared/lock, so nothing was compared
-   PASS  equiv        6 of 6 items passed, 160 s
-   PASS  frozen       11 of 11 items passed, 162 s
+   PASS  frozen       11 of 11 items passed, 114 s
            note: placement: frozen.except allows 2 changes
-   PASS  slack        36 of 36 items passed, 166 s
-   PASS  bench        16 of 16 items passed, 199 s
-   PASS  lvs          7 of 7 items passed, 246 s
-   PASS  gatesim      24 of 24 items passed, 623 s
-   PASS  ir           2 of 2 items passed, 662 s
-   PASS  drc          3 of 3 items passed, 662 s
-   PASS  mutants      2 of 2 items passed, 718 s
-   PASS  rtl          7 of 7 items passed, 891 s
+   PASS  equiv        6 of 6 items passed, 121 s
+   PASS  slack        36 of 36 items passed, 140 s
+   PASS  lvs          7 of 7 items passed, 209 s
+   PASS  bench        16 of 16 items passed, 417 s
+   PASS  gatesim      24 of 24 items passed, 529 s
+   PASS  drc          3 of 3 items passed, 568 s
+   PASS  ir           2 of 2 items passed, 586 s
+   PASS  mutants      2 of 2 items passed, 627 s
+   PASS  rtl          7 of 7 items passed, 670 s
            note: not a full proof: 390 of 28505 compare points rest on 20000 random cycles ...
    PASS  goals        9 of 9 items passed, 0 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS ahe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-Its figures equal those of the earlier ``--record`` run in a clone of commit ``347b9e3`` (24 minutes, beside a continuous-integration run), which wrote the ``ahe_eco`` rows of ``runs/signoff.csv``; the ``record`` check compared them. The bench ran on the patched RTL and on the ECO netlist, and the mutants on the patched RTL. The lock comparison had nothing to read in the clone and was not applicable there. It passed in the working checkout (``signoff lock``, and ``signoff run signoff/ahe_eco.toml --only lock,design,bench``). The figures of release 1.0 in the tables are those of the same clone's sign-off of ``l10_scan_by_leaf``, which equal ``runs/signoff.csv``.
+The bench ran the strengthened ``responses`` test. The same sign-off had passed with the same figures in a fresh clone of commit ``6bdd8ab``, before the bench change (16 minutes). Its figures equal those of the earlier ``--record`` run in a clone of commit ``347b9e3`` (24 minutes, beside a continuous-integration run), which wrote the ``ahe_eco`` rows of ``runs/signoff.csv``; the ``record`` check compared them. The bench ran on the patched RTL and on the ECO netlist, and the mutants on the patched RTL. The lock comparison had nothing to read in the clone and was not applicable there. It passed in the working checkout (``signoff lock``, and ``signoff run signoff/ahe_eco.toml --only lock,design,bench``). The figures of release 1.0 in the tables are those of the same clone's sign-off of ``l10_scan_by_leaf``, which equal ``runs/signoff.csv``.
 
 .. list-table:: Other figures (sign-off)
    :header-rows: 1
@@ -142,7 +142,7 @@ Its figures equal those of the earlier ``--record`` run in a clone of commit ``3
 Own checks on the ECO layout
 ----------------------------
 
-``make eco-signoff`` runs the own scripts on release 1.1 after its sign-off: the proof of the routed netlist against the patched RTL, ``make checks`` and its self-test on the ECO layout, the mutants of the new logic and their bad case, the views read back and their bad views, and the power runs. All passed in the run above, and the target exited 0. The lines below come from it:
+``make eco-signoff`` runs the own scripts on release 1.1 after its sign-off: the proof of the routed netlist against the patched RTL, ``make checks`` and its self-test on the ECO layout, the mutants of the new logic and their bad case, the views read back and their bad views, and the power runs. All passed in the run above, in a fresh clone of commit ``a64168c``, and the target exited 0. The lines below come from it:
 
 ::
 
@@ -155,12 +155,13 @@ Own checks on the ECO layout
    CHECK idle_selects PASS 0 selects in the idle window, 2 context and 1 microcode macros for one hit
    CHECK power_ratios PASS full 15.382 mW, quarter 4.449 mW, idle 0.129 mW, quarter 28.9%, idle 0.8% (limit idle 15%, quarter 40% of full load)
    checks-selftest: every check failed on its bad input
-   CHECK eco_mutants PASS 18 of 18 killed (limit every mutant killed)
+   CHECK eco_mutants PASS 18 of 18 killed at seeds 1, 2, 3, 4 (limit every mutant killed)
    selftest eco_mutants: the check failed on its equivalent mutant
+   selftest eco_mutants: the check failed on a bench held at one seed
 
 The reset and select checks ran on the patched RTL and bench. The outline is judged on the floorplan of release 1.0, which the ECO keeps.
 
-The proof of the ECO's routed netlist against the patched RTL, with ``scan_en`` held at 0 and the macros compared at their pins, takes the synthesis stages of the patched copy as its hints (commit ``be1dad8``), and passed in 30 seconds::
+The proof of the ECO's routed netlist against the patched RTL, with ``scan_en`` held at 0 and the macros compared at their pins, takes the synthesis stages of the patched copy as its hints (commit ``be1dad8``). It passed in 30 seconds in the clone of commit ``6bdd8ab``, and again in the run above::
 
    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ...
 
@@ -180,4 +181,4 @@ The power report by cell class on the ECO layout gave 15.382 mW in the standard 
 Unchecked and open
 ------------------
 
-The sign-off's own mutant draw put no mutant into the new lines of ``ahe_ctl.sv``. ``make eco-mutants`` therefore runs 18 hand-written mutants of those lines (``tests/cases/eco_mutants/``) through the patched bench, and all 18 are killed; ``make eco-mutants-bad`` shows that the check reports an equivalent rewrite as a survivor and fails. The mutants use one seed, and the unmapped writes carry mostly the data ``FFFF_FFFF``. The 20 copied cells of the busy signal duplicate logic that release 1.0 already has.
+The sign-off's own mutant draw put no mutant into the new lines of ``ahe_ctl.sv``. ``make eco-mutants`` therefore runs 18 hand-written mutants of those lines (``tests/cases/eco_mutants/``) through the patched bench at bench seeds 1 to 4. A mutant counts as killed only when the bench fails at every seed, and all 18 are killed at each. The check reads the seed back from the bench's first line and fails when it differs. ``make eco-mutants-bad`` shows that the check reports an equivalent rewrite as a survivor and fails, and that it fails on a bench held at one seed by a leading ``+seed=9``. Every one of the 18 fails the bench in the same test and cycle at each seed, so the four seeds show that no kill rests on a seed's draw, and add no other test. The mutants change only the response lines, so no mutant tries the data of the unmapped writes; the patterns of commit ``a64168c`` are argued above and were not seen to catch a fault that ``FFFF_FFFF`` missed. The 20 copied cells of the busy signal duplicate logic that release 1.0 already has.
