@@ -1,6 +1,7 @@
 # tool commands, then the layout flow
 include tools/tools.mk
 include flow/flow.mk
+include flow/respin.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/logic_eco.mk

@@ -3,6 +3,7 @@ FLOW_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ahe/base
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_THREADS = 8
+FLOW_CONFIG ?= flow/config.mk
 
 RTL_LIST ?= rtl/ahe.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST) 2>/dev/null)
@@ -36,13 +37,13 @@ DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7
 # The stock flow's goals read each other's results without saying so, so they
 # run one at a time even under make -j.
 FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' CTS_ARGS='$(CTS_ARGS)'
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/columns.tcl flow/outline.tcl flow/pins.tcl flow/scan_cells.tcl flow/scan_swap.tcl \
-  flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/load_setup.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+  flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/load_setup.tcl $(FLOW_FLOORPLAN_EXTRA)
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl $(FLOW_PLACE_EXTRA)
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl
 GROUTE_SCRIPTS =
 ROUTE_SCRIPTS = $(ROUTE_READY_SCRIPT)
@@ -57,7 +58,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts groute route eco final gds views views-check views-check-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-unbalanced flow-clean FORCE
+.PHONY: synth floorplan place cts groute route eco final gds views views-check views-check-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-unbalanced check-floorplan-clustered flow-clean FORCE
 FORCE:
 
 # synthesis
@@ -327,11 +328,11 @@ ci-flow: $(FLOW_BUILD)/ahe_place.odb
 	  $(LAYOUT_CMD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_checks.log 2>&1 \
 	  || { grep -E '^FAIL|checks:' $(FLOW_LOGS)/ci_checks.log; exit 1; }
 	grep -E '^tns|^wns|^worst|^cells|checks:' $(FLOW_LOGS)/ci_checks.log
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-unbalanced
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-unbalanced check-floorplan-clustered
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(FLOW_BUILD)/ahe_place.odb
-	CHECK_DEF=$(FLOW_BUILD)/ahe_place.def CHECK_CONFIG=flow/config.mk \
+	CHECK_DEF=$(FLOW_BUILD)/ahe_place.def CHECK_CONFIG=$(FLOW_CONFIG) \
 	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1 \
 	  || { grep -E '^FAIL|check:' $(FLOW_LOGS)/check_floorplan.log; exit 1; }
 	grep -E '^pass|check:' $(FLOW_LOGS)/check_floorplan.log
@@ -354,3 +355,13 @@ check-floorplan-unbalanced:
 	  echo "floorplan check passed unbalanced chains"; exit 1; fi
 	grep -E '^FAIL chain lengths' $(FLOW_LOGS)/check_floorplan_unbalanced.log
 	@echo "floorplan check rejected the unbalanced chains, as it must"
+
+# the same check on two complete spare sets in one corner, far from most flops,
+# which it must reject for their spread
+check-floorplan-clustered:
+	@mkdir -p $(FLOW_LOGS)
+	@if CHECK_DEF=tests/cases/spares_clustered/ahe_clustered.def CHECK_CONFIG=tests/cases/spares_clustered/config.mk \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_clustered.log 2>&1; then \
+	  echo "floorplan check passed clustered spare sets"; exit 1; fi
+	grep -E '^FAIL [0-9]+ flops lie farther than .* from a complete spare set' $(FLOW_LOGS)/check_floorplan_clustered.log
+	@echo "floorplan check rejected the clustered spare sets, as it must"
