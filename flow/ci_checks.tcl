@@ -35,11 +35,19 @@ source $::env(FLOW_DIR)/load_setup.tcl
 estimate_parasitics -placement
 
 # unconstrained endpoints
+# The clock pins of spare flops are tied low until a fix uses them, so they
+# are the only unclocked register pins allowed.
 with_output_to_variable setup_text { check_setup -verbose }
-foreach line [split $setup_text \n] {
-  if {[string trim $line] ne ""} {
-    fail "setup check: $line"
-  }
+set lines [lsearch -all -inline -not -regexp [split $setup_text \n] {^\s*$}]
+set spare_pins [lsearch -all -inline -regexp $lines {^\s*spare_\S+/CLK$}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*spare_\S+/CLK$}]
+if {[llength $spare_pins]} {
+  set header "There are [llength $spare_pins] unclocked register/latch pins."
+  set lines [lsearch -all -inline -not -regexp $lines "^\\s*(Warning: )?[string map {. \\.} $header]\\s*$"]
+  puts "setup check: [llength $spare_pins] spare flop clock pins tied low"
+}
+foreach line $lines {
+  fail "setup check: $line"
 }
 
 # macros and cells on legal sites

@@ -13,6 +13,8 @@ puts "parasitics: $parasitics"
 # clock arrival at every register and macro clock pin, late derate, slow corner
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
+  # spare flops, clock tied low
+  if {[string match spare_* [get_full_name $pin]]} continue
   set arrival [get_property $pin arrival_max_rise]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {![string is double -strict $arrival] || [llength $clocks] != 1} {

@@ -25,15 +25,24 @@ proc um {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# flow settings
-set settings {}
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# flow settings, with those of the files that they include
+# An include may name its path from the including file's own folder, as make
+# gives it by $(dir $(lastword $(MAKEFILE_LIST))).
+proc read_settings {path} {
+  set settings {}
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*include\s+(.*?)\s*$} $line -> included]} {
+      set included [string map [list {$(dir $(lastword $(MAKEFILE_LIST)))} [file dirname $path]/] $included]
+      set settings [dict merge $settings [read_settings $included]]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
+  return $settings
 }
-close $config
+set settings [read_settings $::env(CHECK_CONFIG)]
 
 # targets
 set utilization_target 53.0
@@ -60,14 +69,21 @@ if {[dict get $settings CORE_UTILIZATION] != $utilization_target} {
 
 # utilization of cells, taps and macros over the core
 set cell_area 0.0
+set standard_area 0.0
 set macros {}
 set flops {}
 set plain_flops {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
+    continue
+  }
+  set standard_area [expr {$standard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
   } elseif {[string match SDFH* [$master getName]]} {
     lappend flops $inst
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
@@ -292,6 +308,131 @@ if {$mean > 0 && $longest - $mean <= $chain_balance / 100.0 * $mean && $mean - $
   pass $message
 } else {
   fail $message
+}
+
+# spare cells
+# A set is named spare_COLUMN_ROW and holds a cell of every kind below, all its
+# inputs on the output of its one tie-low cell and its other outputs open.
+set spare_kinds {nand ^NAND2 nor ^NOR2 inverter ^INV buffer ^BUF and-or ^(AO|OA)22 flop ^DFF tie ^TIELO}
+if {![dict exists $settings SPARE_SETS]} {
+  if {[llength $spares]} {
+    fail "[llength $spares] spare cells, but the flow settings plan none"
+  } else {
+    pass "no spare cells planned"
+  }
+} else {
+  set planned [dict get $settings SPARE_SETS]
+  if {[dict exists $settings SPARE_REACH]} {
+    set reach [dict get $settings SPARE_REACH]
+  } else {
+    set reach 0.0
+    fail "flow setting SPARE_REACH is missing"
+  }
+
+  set sets {}
+  set spare_area 0.0
+  foreach inst $spares {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![regexp {^(spare_\d+_\d+)_[a-z]+\d*$} [$inst getName] -> name]} {
+      set name [$inst getName]
+    }
+    dict lappend sets $name $inst
+  }
+  set message "[dict size $sets] spare sets, $planned planned"
+  if {[dict size $sets] == $planned} { pass $message } else { fail $message }
+
+  # completeness, and the tie net of each set with one tie cell
+  set ties {}
+  set tie_nets {}
+  set incomplete {}
+  dict for {name insts} $sets {
+    set missing {}
+    foreach {kind pattern} $spare_kinds {
+      set members [lmap inst $insts { expr {[regexp $pattern [[$inst getMaster] getName]] ? $inst : [continue]} }]
+      if {$kind eq "tie" && [llength $members] > 1} {
+        lappend missing "a single tie cell"
+      } elseif {![llength $members]} {
+        lappend missing $kind
+      } elseif {$kind eq "tie"} {
+        set tie [lindex $members 0]
+        foreach iterm [$tie getITerms] {
+          if {[$iterm isOutputSignal]} { dict set tie_nets $name [$iterm getNet] }
+        }
+      }
+    }
+    if {[llength $missing]} {
+      lappend incomplete "$name without [join $missing {, }]"
+      continue
+    }
+    set box [$tie getBBox]
+    lappend ties [expr {[um [$box xMin]] + [um [$box dx]] / 2}] [expr {[um [$box yMin]] + [um [$box dy]] / 2}]
+  }
+  if {[llength $incomplete]} {
+    fail "[llength $incomplete] of [dict size $sets] spare sets are incomplete, such as [lindex $incomplete 0]"
+  } else {
+    pass "[dict size $sets] spare sets complete, each with [join [lrange [dict keys $spare_kinds] 0 end-1] {, }] and [lindex [dict keys $spare_kinds] end] cells"
+  }
+
+  # inputs on the own tie net, and no load on any output but the tie's own set
+  set untied {}
+  set loaded {}
+  dict for {name insts} $sets {
+    set own_net [expr {[dict exists $tie_nets $name] ? [dict get $tie_nets $name] : ""}]
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          if {$net eq "NULL" || $net ne $own_net} { lappend untied "[$inst getName]/[[$iterm getMTerm] getName]" }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          set foreign [llength [$net getBTerms]]
+          foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            if {$net ne $own_net || [lsearch -exact $insts [$load getInst]] < 0} { incr foreign }
+          }
+          if {$foreign} { lappend loaded "[$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+      }
+    }
+  }
+  if {[llength $untied]} {
+    fail "[llength $untied] spare inputs are not tied to their set's tie cell, such as [lindex $untied 0]"
+  } else {
+    pass "every spare input tied to its set's tie cell"
+  }
+  if {[llength $loaded]} {
+    fail "[llength $loaded] spare outputs have a load, such as [lindex $loaded 0]"
+  } else {
+    pass "no spare output has a load"
+  }
+
+  # reach from every flop of the block to the nearest complete set
+  set far {}
+  set farthest 0.0
+  set farthest_name ""
+  foreach inst [concat $flops $plain_flops] {
+    set box [$inst getBBox]
+    set x [expr {[um [$box xMin]] + [um [$box dx]] / 2}]
+    set y [expr {[um [$box yMin]] + [um [$box dy]] / 2}]
+    set nearest inf
+    foreach {tie_x tie_y} $ties {
+      set nearest [expr {min($nearest, hypot($x - $tie_x, $y - $tie_y))}]
+    }
+    if {$nearest > $reach} { lappend far [$inst getName] }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+  }
+  if {[llength $far]} {
+    fail [format "%d flops lie farther than %s um from a complete spare set, %s at %.1f um" [llength $far] $reach $farthest_name $farthest]
+  } else {
+    pass [format "every flop within %s um of a complete spare set, the farthest at %.1f um" $reach $farthest]
+  }
+
+  set message [format "spare cells %.1f um2, %.2f%% of %.0f um2 of standard cells, limit 1%%" \
+    $spare_area [expr {100.0 * $spare_area / $standard_area}] $standard_area]
+  if {$spare_area < 0.01 * $standard_area} { pass $message } else { fail $message }
 }
 
 if {[llength $failures]} {
