@@ -38,3 +38,31 @@ grid-trial: $(FINAL)/ahe.def macro-views
 	  || { tail -10 $(GRID_TRIAL)/grid.log; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --only ir -D flow=$(GRID_TRIAL) -j 4 --out $(GRID_TRIAL_OUT)
 	python3 -B scripts/drop_map.py $(GRID_TRIAL_OUT)/ir
+
+# the spare rules of the floorplan check on the routed layout, which shows that
+# no repair took a spare cell away
+.PHONY: check-spares
+check-spares:
+	CHECK_SPARES_ONLY=1 CHECK_DEF=$(RESPIN_BUILD)/final/ahe.def CHECK_CONFIG=flow/respin/config.mk \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(RESPIN_BUILD)/logs/check_spares.log 2>&1 \
+	  || { grep -E '^FAIL|check:' $(RESPIN_BUILD)/logs/check_spares.log; exit 1; }
+	grep -E '^pass|check:' $(RESPIN_BUILD)/logs/check_spares.log
+
+# continuous integration of release 1.2 through placement: the flow checks,
+# the floorplan and spare rules, and the early sign-off
+.PHONY: ci-respin
+ci-respin: eco-src macro-views
+	$(RESPIN_MAKE) ci-flow
+	signoff run signoff/ahe_respin.toml --early $(RESPIN_BUILD)/ahe_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early_respin
+
+# the texel port's cells, the nets that pull its west cells and the repair
+# buffers on its nets, in any layout
+TEXEL_DEF ?= $(RESPIN_BUILD)/final/ahe.def
+TEXEL_REPORT ?= build/texel_diag/report.txt
+
+.PHONY: texel-report
+texel-report:
+	@mkdir -p $(dir $(TEXEL_REPORT))
+	CHECK_DEF=$(TEXEL_DEF) openroad -no_splash -exit -threads 4 scripts/texel_placement.tcl > $(TEXEL_REPORT) 2>&1 \
+	  || { tail -5 $(TEXEL_REPORT); exit 1; }
+	grep -E '^unit|^  (all|west|east col) |^wire|^  signal|^cells of other' $(TEXEL_REPORT)

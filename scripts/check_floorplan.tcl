@@ -1,12 +1,17 @@
 # CHECK_DEF names the placed layout and CHECK_CONFIG the flow settings
+# With CHECK_SPARES_ONLY set, only the spare rules are judged, as on a routed
+# layout, whose fillers and repairs the other rules do not allow for.
 set failures {}
+set judging [expr {![info exists ::env(CHECK_SPARES_ONLY)]}]
 proc fail {text} {
-  global failures
+  global failures judging
+  if {!$judging} return
   lappend failures $text
   puts "FAIL $text"
 }
 proc pass {text} {
-  puts "pass $text"
+  global judging
+  if {$judging} { puts "pass $text" }
 }
 
 # layout
@@ -81,7 +86,9 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
-  set standard_area [expr {$standard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set standard_area [expr {$standard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
   if {[string match spare_* [$inst getName]]} {
     lappend spares $inst
   } elseif {[string match SDFH* [$master getName]]} {
@@ -183,7 +190,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
+foreach net [expr {$judging ? [$block getNets] : {}}] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
@@ -311,6 +318,7 @@ if {$mean > 0 && $longest - $mean <= $chain_balance / 100.0 * $mean && $mean - $
 }
 
 # spare cells
+set judging 1
 # A set is named spare_COLUMN_ROW and holds a cell of every kind below, all its
 # inputs on the output of its one tie-low cell and its other outputs open.
 set spare_kinds {nand ^NAND2 nor ^NOR2 inverter ^INV buffer ^BUF and-or ^(AO|OA)22 flop ^DFF tie ^TIELO}
