@@ -11,9 +11,9 @@ include scripts/eco_mutants.mk
 .DEFAULT_GOAL := all
 
 # every result from the committed files: release 1.0 and its hand-off views,
-# then the ECO of release 1.1 and its views
+# the ECO of release 1.1 and its views, and the new layout of release 1.2
 .PHONY: all release-1.0 release-1.1
-all: release-1.0 release-1.1
+all: release-1.0 release-1.1 release-1.2
 
 release-1.0: gds views
 
@@ -47,6 +47,7 @@ SIGNOFF_CHECKS = CHECK_PLACED_DEF=build/flow/final/ahe.def CHECK_CTS_DEF=build/f
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  $(MAKE) --no-print-directory respin-signoff || status=1; \
 	  exit $$status
 
 signoff-1.0: gds views macro-views

@@ -291,15 +291,18 @@ VIEWS_CHECK_WORK = $(VIEW_BUILD)/views_check
 
 views-check: $(VIEW_SLOW_LIB_FILES) $(VIEW_FAST_LIB_FILES)
 	@rm -rf $(VIEWS_CHECK_WORK) && mkdir -p $(VIEWS_CHECK_WORK)
-	env -i HOME=$$(mktemp -d) PATH=/usr/local/bin:/usr/bin:/bin python3 -B -u scripts/check_views.py \
+	env -i HOME=$$(mktemp -d) PATH=/usr/local/bin:/usr/bin:/bin $(if $(VIEWS_REFERENCE_LEF),VIEWS_REFERENCE_LEF=$(abspath $(VIEWS_REFERENCE_LEF))) \
+	  python3 -B -u scripts/check_views.py \
 	  $(VIEWS_UNDER_CHECK) $(VIEWS_CHECK_WORK) $(PLATFORM_HOME) $(VIEW_FINAL)/ahe.def $(VIEWS_SIGNOFF) \
 	  '$(VIEW_SLOW_LIB_FILES)' '$(VIEW_FAST_LIB_FILES)'
 
 # the same check on views with the kit's cell library in place of the GDS, a
 # constraint file that still sources the sign-off helper, and hit_valid moved
-# to the east edge of the LEF, each of which it must reject
+# to the east edge of the LEF, each of which it must reject, and with an
+# earlier abstract to hold the pins to, hit_valid moved 1 um along its edge
 VIEWS_BAD = $(VIEW_BUILD)/views_bad
-VIEWS_BAD_CASES = gds sdc lef
+VIEWS_REFERENCE_LEF ?=
+VIEWS_BAD_CASES = gds sdc lef $(if $(VIEWS_REFERENCE_LEF),moved)
 
 views-check-bad:
 	@rm -rf $(VIEWS_BAD)
@@ -311,6 +314,8 @@ views-check-bad:
 	awk '/^ *SIZE/ { width = $$2 } /^ *PIN hit_valid$$/ { moving = 1 } moving && /^ *RECT/ { west = $$2; $$2 = width - $$4; $$4 = width - west; moving = 0 } { print }' \
 	  $(VIEWS)/ahe.lef > $(VIEWS_BAD)/lef/ahe.lef
 	@! cmp -s $(VIEWS)/ahe.lef $(VIEWS_BAD)/lef/ahe.lef
+	$(if $(VIEWS_REFERENCE_LEF),rm $(VIEWS_BAD)/moved/ahe.lef && awk '/^ *PIN hit_valid$$/ { moving = 1 } moving && /^ *RECT/ { $$3 += 1.0; $$5 += 1.0; moving = 0 } { print }' \
+	  $(VIEWS)/ahe.lef > $(VIEWS_BAD)/moved/ahe.lef && ! cmp -s $(VIEWS)/ahe.lef $(VIEWS_BAD)/moved/ahe.lef)
 	@for case in $(VIEWS_BAD_CASES); do \
 	  if $(MAKE) --no-print-directory views-check VIEWS_UNDER_CHECK=$(VIEWS_BAD)/$$case VIEWS_CHECK_WORK=$(VIEWS_BAD)/$$case.work \
 	    > $(VIEWS_BAD)/$$case.log 2>&1; then cat $(VIEWS_BAD)/$$case.log; echo "views check passed the bad $$case view"; exit 1; fi; \

@@ -3,7 +3,7 @@
 RESPIN_BUILD = build/respin
 RESPIN_FLOORPLAN_SCRIPTS = flow/respin/config.mk flow/respin/outline.tcl flow/respin/frozen_outline.tcl \
   flow/respin/frozen_pins.tcl flow/respin/pdn.tcl
-RESPIN_PLACE_SCRIPTS = flow/respin/scan_stitch.tcl flow/respin/spares.tcl
+RESPIN_PLACE_SCRIPTS = flow/respin/scan_stitch.tcl flow/respin/spares.tcl flow/respin/place_post.tcl
 RESPIN_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RESPIN_BUILD) FLOW_CONFIG=flow/respin/config.mk \
   RTL_LIST=$(ECO_RTL_LIST) FLOW_FLOORPLAN_EXTRA='$(RESPIN_FLOORPLAN_SCRIPTS)' FLOW_PLACE_EXTRA='$(RESPIN_PLACE_SCRIPTS)'
 
@@ -39,14 +39,24 @@ grid-trial: $(FINAL)/ahe.def macro-views
 	signoff run $(SIGNOFF_CONFIG) --only ir -D flow=$(GRID_TRIAL) -j 4 --out $(GRID_TRIAL_OUT)
 	python3 -B scripts/drop_map.py $(GRID_TRIAL_OUT)/ir
 
-# the spare rules of the floorplan check on the routed layout, which shows that
-# no repair took a spare cell away
+# the spare rules of the floorplan check on the routed layout, with every spare
+# cell held to its size and place after detailed placement, which shows that no
+# later step moved, resized or removed one, and the same on a copy with one
+# spare gate resized, which it must reject
+SPARES_CHECK = CHECK_SPARES_ONLY=1 CHECK_SPARES_REFERENCE=$(RESPIN_BUILD)/ahe_place.def CHECK_CONFIG=flow/respin/config.mk \
+  $(LAYOUT_CMD) scripts/check_floorplan.tcl
+
 .PHONY: check-spares
 check-spares:
-	CHECK_SPARES_ONLY=1 CHECK_DEF=$(RESPIN_BUILD)/final/ahe.def CHECK_CONFIG=flow/respin/config.mk \
-	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(RESPIN_BUILD)/logs/check_spares.log 2>&1 \
+	CHECK_DEF=$(RESPIN_BUILD)/final/ahe.def $(SPARES_CHECK) > $(RESPIN_BUILD)/logs/check_spares.log 2>&1 \
 	  || { grep -E '^FAIL|check:' $(RESPIN_BUILD)/logs/check_spares.log; exit 1; }
 	grep -E '^pass|check:' $(RESPIN_BUILD)/logs/check_spares.log
+	sed -E 's/^( *- spare_0_0_nand0 )NAND2x1_/\1NAND2x2_/' $(RESPIN_BUILD)/final/ahe.def > $(RESPIN_BUILD)/spares_resized.def
+	@! cmp -s $(RESPIN_BUILD)/final/ahe.def $(RESPIN_BUILD)/spares_resized.def
+	@if CHECK_DEF=$(RESPIN_BUILD)/spares_resized.def $(SPARES_CHECK) > $(RESPIN_BUILD)/logs/check_spares_resized.log 2>&1; then \
+	  echo "spare check passed a resized spare gate"; exit 1; fi
+	grep -E '^FAIL .*differ' $(RESPIN_BUILD)/logs/check_spares_resized.log
+	@echo "spare check rejected the resized spare gate, as it must"
 
 # continuous integration of release 1.2 through placement: the flow checks,
 # the floorplan and spare rules, and the early sign-off
@@ -66,3 +76,28 @@ texel-report:
 	CHECK_DEF=$(TEXEL_DEF) openroad -no_splash -exit -threads 4 scripts/texel_placement.tcl > $(TEXEL_REPORT) 2>&1 \
 	  || { tail -5 $(TEXEL_REPORT); exit 1; }
 	grep -E '^unit|^  (all|west|east col) |^wire|^  signal|^cells of other' $(TEXEL_REPORT)
+
+# the whole sign-off of release 1.2, then the proof of its routed netlist
+# against the patched RTL, the own checks and their self-test, the spare rules,
+# the views read back and held to release 1.0's abstract, and the power runs
+RESPIN_FINAL = $(RESPIN_BUILD)/final
+RESPIN_SIGNOFF_CONFIG = signoff/ahe_respin.toml
+RESPIN_SIGNOFF_OUT = build/signoff/respin
+RESPIN_CHECKS = CHECK_BUILD=$(RESPIN_BUILD)/checks CHECK_FLOORPLAN_DEF=$(RESPIN_BUILD)/ahe_floorplan.def \
+  CHECK_PLACED_DEF=$(RESPIN_FINAL)/ahe.def CHECK_CTS_DEF=$(RESPIN_FINAL)/ahe.def CHECK_ROUTED_DEF=$(RESPIN_FINAL)/ahe.def \
+  CHECK_RTL_LIST=$(ECO_RTL_LIST) CHECK_BENCH_LIST=$(ECO_BENCH_LIST)
+RESPIN_VIEWS = VIEW_BUILD=$(RESPIN_BUILD) VIEW_FINAL=$(RESPIN_FINAL) VIEWS_REFERENCE_LEF=$(VIEWS)/ahe.lef
+
+.PHONY: respin-signoff
+respin-signoff: release-1.2 views
+	signoff run $(RESPIN_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(RESPIN_SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory equiv EQUIV_DB=$(RESPIN_FINAL)/ahe.odb EQUIV_DIR=$(RESPIN_BUILD)/equiv_final \
+	    EQUIV_RTL_LIST=$(ECO_RTL_LIST) EQUIV_STAGES=$(RESPIN_BUILD)/synth/stages || status=1; \
+	  $(MAKE) --no-print-directory checks $(RESPIN_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory checks-selftest $(RESPIN_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory check-spares || status=1; \
+	  $(MAKE) --no-print-directory views-check views-check-bad $(RESPIN_VIEWS) VIEWS_SIGNOFF=$(RESPIN_SIGNOFF_OUT)/report.json || status=1; \
+	  $(MAKE) --no-print-directory power-report $(RESPIN_CHECKS) POWER_BUILD=$(RESPIN_BUILD)/power_work \
+	    POWER_DEF=$(CURDIR)/$(RESPIN_FINAL)/ahe.def || status=1; \
+	  $(MAKE) --no-print-directory hold-classes HOLD_CLASSES_DEF=$(RESPIN_FINAL)/ahe.def HOLD_CLASSES_OUT=$(RESPIN_BUILD)/hold/classes.log || status=1; \
+	  exit $$status

@@ -29,7 +29,7 @@ proc is_repeater {inst} {
 # flops with their leaf, clock and arrival
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set clock_pin [get_pins [$inst getName]/CLK]
   set clocks [lmap clock [get_property $clock_pin clocks] { get_name $clock }]
   set arrival [get_property $clock_pin arrival_max_rise]

@@ -321,7 +321,7 @@ if {$mean > 0 && $longest - $mean <= $chain_balance / 100.0 * $mean && $mean - $
 set judging 1
 # A set is named spare_COLUMN_ROW and holds a cell of every kind below, all its
 # inputs on the output of its one tie-low cell and its other outputs open.
-set spare_kinds {nand ^NAND2 nor ^NOR2 inverter ^INV buffer ^BUF and-or ^(AO|OA)22 flop ^DFF tie ^TIELO}
+set spare_kinds {nand ^NAND2 nor ^NOR2 inverter ^INV buffer ^BUF and-or ^(AO|OA)22 flop ^SDFH tie ^TIELO}
 if {![dict exists $settings SPARE_SETS]} {
   if {[llength $spares]} {
     fail "[llength $spares] spare cells, but the flow settings plan none"
@@ -441,6 +441,33 @@ if {![dict exists $settings SPARE_SETS]} {
   set message [format "spare cells %.1f um2, %.2f%% of %.0f um2 of standard cells, limit 1%%" \
     $spare_area [expr {100.0 * $spare_area / $standard_area}] $standard_area]
   if {$spare_area < 0.01 * $standard_area} { pass $message } else { fail $message }
+
+  # the same cells, sizes and places as in an earlier layout, when given
+  if {[info exists ::env(CHECK_SPARES_REFERENCE)]} {
+    set reference {}
+    set channel [open $::env(CHECK_SPARES_REFERENCE)]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*-\s+(spare_\S+)\s+(\S+)\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)} $line -> name master x y orient]} {
+        set orient [dict get {N R0 S R180 W R90 E R270 FN MY FS MX FW MX90 FE MY90} $orient]
+        dict set reference $name [list $master $x $y $orient]
+      }
+    }
+    close $channel
+    set changed {}
+    foreach inst $spares {
+      set location [$inst getLocation]
+      set now [list [[$inst getMaster] getName] [lindex $location 0] [lindex $location 1] [$inst getOrient]]
+      if {![dict exists $reference [$inst getName]] || [dict get $reference [$inst getName]] ne $now} {
+        lappend changed [$inst getName]
+      }
+    }
+    set missing [expr {[dict size $reference] - ([llength $spares] - [llength $changed])}]
+    if {[llength $changed] || $missing || ![dict size $reference]} {
+      fail "[llength $changed] spare cells differ from [file tail $::env(CHECK_SPARES_REFERENCE)] and $missing are missing, such as [lindex $changed 0]"
+    } else {
+      pass "[llength $spares] spare cells with the sizes and places of [file tail $::env(CHECK_SPARES_REFERENCE)]"
+    }
+  }
 }
 
 if {[llength $failures]} {

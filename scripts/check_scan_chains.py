@@ -73,7 +73,8 @@ while f"scan_in[{index}]" in loads:
 
 if not chains or min(length for length, _ in chains) == 0:
     sys.exit("scan chains: no chain with flops found in the netlist")
-scan_flops = sum(1 for master, _ in cells.values() if master.startswith("SDF"))
+# spare flops stay off the chains until a fix uses them
+scan_flops = sum(1 for name, (master, _) in cells.items() if master.startswith("SDF") and not name.startswith("spare_"))
 stitched = sum(length for length, _ in chains)
 print(f"{stitched} of {scan_flops} scan flops on {len(chains)} chains")
 if stitched != scan_flops:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: check_views.py VIEWS WORK PLATFORM FINAL_DEF SIGNOFF_REPORT SLOW_LIBS FAST_LIBS
+# (VIEWS_REFERENCE_LEF names an earlier abstract to hold the pins to)
 # Reads the hand-off views back with scripts/read_views.tcl, one timer session
 # each, and holds what it reads to the floorplan, to sign-off's slack and to
 # the netlist. Stops at the first part that fails.
@@ -63,10 +64,10 @@ def stop_if_failed():
         sys.exit(1)
 
 
-def session(label, **settings):
+def session(label, views_dir=None, **settings):
     log = work / f"{label}.log"
     environment = {key: os.environ[key] for key in ("HOME", "PATH") if key in os.environ}
-    environment.update(VIEWS_DIR=str(views.resolve()), VIEWS_WORK=str(work.resolve()),
+    environment.update(VIEWS_DIR=str((views_dir or views).resolve()), VIEWS_WORK=str(work.resolve()),
                        VIEWS_TECH_LEF=str(tech_lef), **settings)
     command = ["openroad", "-no_splash", "-exit", "-threads", "2", str(script)]
     try:
@@ -232,6 +233,34 @@ if not session_failed("lef", problems, log):
            f"{' '.join(sorted(supply_layers))}, M1 to M9 blocked",
            f"die of {final_def.name}, sides of the floorplan, signals on M1 to M7, supplies on M8 and M9")
 stop_if_failed()
+
+# the abstract against an earlier one that chip integration holds, when given:
+# the same size and every signal pin in the same place, supplies free to change
+reference = os.environ.get("VIEWS_REFERENCE_LEF")
+if reference:
+    reference_lines, problems, log = session("reference_lef", views_dir=Path(reference).parent, VIEWS_STEP="lef")
+    if not session_failed("reference_lef", problems, log):
+        faults = []
+        reference_size = next(line for line in reference_lines if line[0] == "size")
+        if reference_size[1:3] != size[1:3]:
+            faults.append(f"size {width} x {height} against {reference_size[1]} x {reference_size[2]}")
+        reference_pins = {}
+        for line in reference_lines:
+            if line[0] == "pin":
+                reference_pins.setdefault(line[1], []).append((line[2], line[3], line[4], [float(value) for value in line[5:9]]))
+        reference_signals = {name for name, shapes in reference_pins.items() if shapes[0][0] == "SIGNAL"}
+        if reference_signals != signal_pins:
+            faults.append(f"signal pins differ: {sorted(reference_signals ^ signal_pins)[:4]}")
+        for name in sorted(reference_signals & signal_pins):
+            if sorted(map(str, reference_pins[name])) != sorted(map(str, pins[name])):
+                faults.append(f"{name} at {pins[name][0][2:]} against {reference_pins[name][0][2:]}")
+        supply_change = ", ".join(f"{name} {len(reference_pins.get(name, []))} to {len(pins.get(name, []))} shapes"
+                                  for name in ("VDD", "VSS"))
+        result("views_lef_reference", not faults,
+               "; ".join(faults[:4]) if faults else
+               f"size and {len(signal_pins)} signal pins unchanged, supplies {supply_change}",
+               f"size and signal pins of {reference}")
+        stop_if_failed()
 
 # netlist, parasitics and resolved constraints against sign-off
 if not signoff_report.is_file():

@@ -13,5 +13,6 @@ export PDN_TCL = $(RESPIN_DIR)/pdn.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RESPIN_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(RESPIN_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(RESPIN_DIR)/place_post.tcl
 export SPARE_SETS = 32
 export SPARE_REACH = 20
