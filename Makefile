@@ -74,8 +74,10 @@ $(PICTURE_OBJECTS): $(PICTURE_DEF) scripts/layout_objects.tcl
 	mv $@.new $@
 
 .PHONY: layout-image clock-image
+LAYOUT_PICTURE ?= runs/ahe_layout.png
+
 layout-image: $(PICTURE_OBJECTS) scripts/layout_image.py
-	python3 -B scripts/layout_image.py $< runs/ahe_layout.png
+	python3 -B scripts/layout_image.py $< $(LAYOUT_PICTURE)
 
 clock-image: $(PICTURE_OBJECTS) scripts/layout_image.py
 	python3 -B scripts/layout_image.py --clock $< runs/ahe_clock_tree.png

@@ -44,7 +44,7 @@ FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/config.mk flow/columns.tcl flow/outline.tcl flow/pins.tcl flow/scan_cells.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/load_setup.tcl $(FLOW_FLOORPLAN_EXTRA)
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl $(FLOW_PLACE_EXTRA)
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl $(FLOW_CTS_EXTRA)
 GROUTE_SCRIPTS =
 ROUTE_SCRIPTS = $(ROUTE_READY_SCRIPT)
 ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl

@@ -4,8 +4,10 @@ RESPIN_BUILD = build/respin
 RESPIN_FLOORPLAN_SCRIPTS = flow/respin/config.mk flow/respin/outline.tcl flow/respin/frozen_outline.tcl \
   flow/respin/frozen_pins.tcl flow/respin/pdn.tcl
 RESPIN_PLACE_SCRIPTS = flow/respin/scan_stitch.tcl flow/respin/spares.tcl flow/respin/place_post.tcl
+RESPIN_CTS_SCRIPTS = flow/respin/cts_post.tcl
 RESPIN_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RESPIN_BUILD) FLOW_CONFIG=flow/respin/config.mk \
-  RTL_LIST=$(ECO_RTL_LIST) FLOW_FLOORPLAN_EXTRA='$(RESPIN_FLOORPLAN_SCRIPTS)' FLOW_PLACE_EXTRA='$(RESPIN_PLACE_SCRIPTS)'
+  RTL_LIST=$(ECO_RTL_LIST) FLOW_FLOORPLAN_EXTRA='$(RESPIN_FLOORPLAN_SCRIPTS)' FLOW_PLACE_EXTRA='$(RESPIN_PLACE_SCRIPTS)' \
+  FLOW_CTS_EXTRA='$(RESPIN_CTS_SCRIPTS)'
 
 # die, core and signal pins of release 1.0, from its routed layout
 # The two generated files are committed, so that the flow of release 1.2 runs
@@ -101,3 +103,9 @@ respin-signoff: release-1.2 views
 	    POWER_DEF=$(CURDIR)/$(RESPIN_FINAL)/ahe.def || status=1; \
 	  $(MAKE) --no-print-directory hold-classes HOLD_CLASSES_DEF=$(RESPIN_FINAL)/ahe.def HOLD_CLASSES_OUT=$(RESPIN_BUILD)/hold/classes.log || status=1; \
 	  exit $$status
+
+# the layout picture of release 1.2, beside release 1.0's
+.PHONY: respin-layout-image
+respin-layout-image:
+	$(MAKE) --no-print-directory layout-image PICTURE_BUILD=build/picture_respin PICTURE_DEF=$(RESPIN_FINAL)/ahe.def \
+	  LAYOUT_PICTURE=runs/ahe_respin_layout.png

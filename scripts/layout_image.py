@@ -17,6 +17,7 @@ UNITS = {
 }
 PAIR_COLORS = ["#1f77b4", "#17becf", "#2ca02c", "#9467bd", "#393b79"]
 NO_UNIT = ("clock, hold, repair", "#7f7f7f")
+SPARE = ("spare cells", "#000000")
 FILL = ("taps and fillers", "#e2e2e2")
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP")
 
@@ -245,7 +246,8 @@ def units_picture(objects, path, width):
     pairs = sorted({unit_of(name) for name, *_ in cells if (unit_of(name) or "").startswith("lane pair")},
                    key=lambda title: int(title.split()[-1]))
     colors = unit_colors(len(pairs))
-    colors.update([NO_UNIT, FILL])
+    colors.update([NO_UNIT, FILL, SPARE])
+    spares = [SPARE[0]] if any(name.startswith("spare_") for name, *_ in cells) else []
     size = (die[2] - die[0]) * 0.03
 
     picture = Picture()
@@ -254,7 +256,7 @@ def units_picture(objects, path, width):
     macros(picture, cells, colors, size)
 
     # standard cells by unit
-    order = ["hit intake", "warp sequencer", *pairs, "texel port", "verdict port", "control", NO_UNIT[0], FILL[0]]
+    order = ["hit intake", "warp sequencer", *pairs, "texel port", "verdict port", "control", *spares, NO_UNIT[0], FILL[0]]
     layers = {title: picture.layer(colors[title]) for title in order}
     counts = collections.Counter()
     for name, master, kind, *box in cells:
@@ -262,6 +264,8 @@ def units_picture(objects, path, width):
             continue
         if kind.startswith(PHYSICAL_TYPES):
             title = FILL[0]
+        elif name.startswith("spare_"):
+            title = SPARE[0]
         else:
             title = unit_of(name) or NO_UNIT[0]
         counts[title] += 1

@@ -16,3 +16,6 @@ export PRE_DETAIL_PLACE_TCL = $(RESPIN_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(RESPIN_DIR)/place_post.tcl
 export SPARE_SETS = 32
 export SPARE_REACH = 20
+
+# clock tree
+export POST_CTS_TCL = $(RESPIN_DIR)/cts_post.tcl
