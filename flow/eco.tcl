@@ -50,7 +50,9 @@ set gap [expr {[mean_arrival core_clk] - [mean_arrival ctl_clk]}]
 puts [format "eco: before, hold %.1f ps, %d slew and %d capacitance violations, control tree %.1f ps from the core tree" \
   $hold $slews $capacitances [expr {-$gap}]]
 
-if {$hold >= 0 && $slews == 0 && $capacitances == 0 && abs($gap) <= 10.0} {
+# hold margin of the repair, 0 unless the flow gives one
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+if {$hold >= $hold_margin && $slews == 0 && $capacitances == 0 && abs($gap) <= 10.0} {
   puts "eco: nothing to mend"
   write_db $::env(FLOW_OUT)
   exit
@@ -99,7 +101,7 @@ while {$gap > 10.0} {
 }
 
 repair_design
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -153,8 +153,9 @@ route: $(FLOW_BUILD)/ahe_route.odb
 
 # engineering changes on the routed database
 FILL_CELLS = $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+ECO_HOLD_MARGIN ?= 0
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/route.stamp $(ECO_SCRIPTS),)
+	$(call content_stamp,$@,$(FLOW_BUILD)/route.stamp $(ECO_SCRIPTS),$(ECO_HOLD_MARGIN))
 
 # The ECO judges the routed layout on the open extractor's parasitics, since
 # the router's own extraction read the clock trees about half again as slow as
@@ -167,7 +168,8 @@ $(FLOW_BUILD)/ahe_eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/ahe_route.odb
 	  $(EXTRACT_CMD) flow/extract.tcl > $(FLOW_LOGS)/extract_route.log 2>&1 || { tail -5 $(FLOW_LOGS)/extract_route.log; exit 1; }
 	FLOW_SPEF=$(FLOW_BUILD)/ahe_route.spef FLOW_DB=$(FLOW_BUILD)/ahe_route.odb FLOW_SDC=$(FLOW_BUILD)/ahe_route.sdc FLOW_OUT=$@ FLOW_DIR=$(CURDIR)/flow \
 	  PLATFORM_DIR=$(PLATFORM_HOME) SLOW_LIB_FILES='$(CI_SLOW_LIB_FILES)' FAST_LIB_FILES='$(CI_FAST_LIB_FILES)' \
-	  DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS='$(FILL_CELLS)' $(LAYOUT_CMD) -threads $(FLOW_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS='$(FILL_CELLS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(LAYOUT_CMD) -threads $(FLOW_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 \
 	  || { grep -E 'ERROR|^eco' $(FLOW_LOGS)/eco.log | tail -20; exit 1; }
 	grep '^eco' $(FLOW_LOGS)/eco.log
 	FLOW_DB=$@ FLOW_DEF=$(@:.odb=.def) $(LAYOUT_CMD) flow/write_def.tcl > $(FLOW_LOGS)/eco_def.log 2>&1

@@ -5,9 +5,15 @@ RESPIN_FLOORPLAN_SCRIPTS = flow/respin/config.mk flow/respin/outline.tcl flow/re
   flow/respin/frozen_pins.tcl flow/respin/pdn.tcl
 RESPIN_PLACE_SCRIPTS = flow/respin/scan_stitch.tcl flow/respin/spares.tcl flow/respin/place_post.tcl
 RESPIN_CTS_SCRIPTS = flow/respin/cts_post.tcl
+
+# The routed layout's control tree is trimmed to the core tree's latency before
+# the last hold repair, which moves the hops between the two trees by up to
+# 30 ps. That repair keeps the tree step's margin, so that sign-off reads the
+# +10 ps of hold that the goals ask.
+RESPIN_ECO_HOLD_MARGIN = 15
 RESPIN_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RESPIN_BUILD) FLOW_CONFIG=flow/respin/config.mk \
   RTL_LIST=$(ECO_RTL_LIST) FLOW_FLOORPLAN_EXTRA='$(RESPIN_FLOORPLAN_SCRIPTS)' FLOW_PLACE_EXTRA='$(RESPIN_PLACE_SCRIPTS)' \
-  FLOW_CTS_EXTRA='$(RESPIN_CTS_SCRIPTS)'
+  FLOW_CTS_EXTRA='$(RESPIN_CTS_SCRIPTS)' ECO_HOLD_MARGIN=$(RESPIN_ECO_HOLD_MARGIN)
 
 # die, core and signal pins of release 1.0, from its routed layout
 # The two generated files are committed, so that the flow of release 1.2 runs

@@ -36,4 +36,19 @@ dict for {name master} $swapped {
 }
 puts "trunk: [dict size $swapped] repeaters made BUFx12f"
 
+# tree buffers in SLVT
+# With the trunk at its size the latest register still saw the clock a few ps
+# after the 350 ps limit, behind three levels of LVT buffers in its lane pair.
+# Every buffer and inverter that the tree builder placed is made SLVT, which
+# moves all registers earlier by about the same share and keeps the skew.
+set fast 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  if {[regsub {_L$} [[$inst getMaster] getName] {_SL} fast_name] && [$db findMaster $fast_name] ne "NULL"} {
+    $inst swapMaster [$db findMaster $fast_name]
+    incr fast
+  }
+}
+puts "tree: $fast buffers and inverters made SLVT"
+
 source $::env(FLOW_DIR)/cts_post.tcl
