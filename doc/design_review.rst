@@ -157,3 +157,43 @@ These came from the runs and the testbench after the layout was first signed off
      - low
      - ``reset_core`` keeps a program in both banks and reads bank 1 back after the resets.
      - ``reset_core``, sign-off ``mutants``
+
+Release 1.2
+-----------
+
+The plan's sections on the power grid, the texel port's placement and the spare cells of release 1.2 were reviewed against the requirements, the interface specification and the integration notes before release 1.2 was signed off. The reading worked cases through the three sections, recomputed their figures against the flow scripts and the first routed layout, and stopped at five findings. Each was fixed in the plan, the integration notes or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Every spare flop was a ``DFFHQNx1``, which has no scan input, so a metal fix that used one would add a register outside every chain and break full scan.
+     - medium
+     - The spare flop is an ``SDFHx1`` with its scan input and enable tied low, which a fix can put on a chain by breaking one hop in metal. The chain checks leave unused spare flops out by name.
+     - floorplan check (set kinds), ``make check-scan-shift`` and the chain count of ``scripts/check_scan_chains.py`` on the routed netlist
+   * - N2
+     - The plan said a fix joins a spare flop's clock to the nearest leaf net. No spare flop has a control register as its nearest register, so a fix in the control unit would run at the core clock, and a leaf inside a lane pair stops with the pair's gate.
+     - medium
+     - A fix joins a leaf net of the same clock behind the same gate as the registers that it works with, and the clock-tree, hold and crossing checks run again.
+     - the plan (Spare cells), sign-off's ``crossings`` and ``make check-clock-tree`` after any such fix
+   * - N3
+     - Release 1.2's supply pins are 2.0 um straps every 6 um, but the integration notes still gave 1.6 um straps every 12 um. Straps of 1.805 um and wider also need two cuts for a via from above (``MINIMUMCUT 2`` in the technology LEF), which a single-cut via of the chip would break.
+     - medium
+     - The integration notes give release 1.2's straps and the two-cut rule. The views check prints the supply shapes against release 1.0's abstract.
+     - sign-off's ``grid``, ``routing`` and ``drc`` on release 1.2, ``views_lef_reference`` of the views check
+   * - N4
+     - The texel queue's link registers for bits 55 to 32 stand in the west column with the queue's slices, so these bits cross the die on the output path to the east pins, which the plan did not budget.
+     - low
+     - The plan gives the crossing and its port slack. Moving the link registers east would put the crossing on the drain path into them, which has less slack.
+     - sign-off's ``slack`` on the ``tex_req_data`` outputs, the views check
+   * - N5
+     - The legalizer moved 87 spare cells after detailed placement, by up to 3 um, and the floorplan check matched spare cells by name prefix and by the place of their tie cell, so a moved or resized spare passed.
+     - low
+     - Spare cells are fixed once detailed placement is done. ``make check-spares`` holds every spare cell of the routed layout to its size and place after detailed placement, and rejects a copy with one spare gate resized.
+     - ``make check-spares``

@@ -21,8 +21,36 @@ Releases
      - ``l10_decerr_eco``, a functional ECO on the routed layout of 1.0
      - ``DECERR``
      - ``make release-1.1``, in ``build/eco/views/``
+   * - 1.2
+     - ``l10_respin_eco_margin``, release 1.1's function laid out anew on the die and signal pins of 1.0
+     - ``DECERR``
+     - ``make release-1.2``, in ``build/respin/views/``
 
 Release 1.1 carries one change. A read or write of an unmapped address completes with ``DECERR``, so that a driver can tell a hole in the address map from a refused access, which still answers ``SLVERR``. The interface specification gives the response of every access (AXI4-Lite registers). The ECO keeps the outline, the pins and their order, the power grid, the clock tree and the place of every cell of release 1.0. It adds 49 cells and removes 2, all in the control unit's response logic and the busy signal that it reads, and reroutes 138 nets. Sign-off found the outline, the pins and their order unchanged, and its worst slacks of release 1.1 differ from those of 1.0 by less than 1 ps (``runs/eco_decerr.rst``). The figures below are of release 1.0 and hold for release 1.1 unless a figure of ``l10_decerr_eco`` is given beside them.
+
+Release 1.2 has the function of release 1.1 in a new layout with the die, every signal pin and the pin order of release 1.0, so its abstract can replace 1.0's in place. Its supply straps on M9 are wider and twice as many (Supplies), its placement, clock tree and routing are new, and it carries 32 sets of spare cells for metal-only fixes. The figures in the rest of these notes are of release 1.0. The main figures of release 1.2 are below, and its Liberty views, written by ``make release-1.2``, give its port timing. A level above must take its clock arrivals from those views, since they differ from release 1.0's.
+
+.. list-table:: Release 1.2 against release 1.0 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - ``l10_scan_by_leaf`` (1.0)
+     - ``l10_respin_eco_margin`` (1.2)
+   * - mean clock arrival at SS, ``core_clk`` and ``ctl_clk``
+     - 288 and 286 ps
+     - 300 and 300 ps
+   * - skew between registers
+     - 56 ps
+     - 64 ps
+   * - worst setup at SS, worst hold at FF (both modes)
+     - +44.3 ps, +13.7 ps
+     - +58.4 ps, +11.9 ps
+   * - static drop at full load, VDD and VSS
+     - 2.34% and 2.31%
+     - 1.21% and 1.20%
+   * - power at full load, TT
+     - 34.32 mW
+     - 34.56 mW
 
 Views
 -----
@@ -135,6 +163,21 @@ Supplies
    * - ``VDD``
      - x = 13.3 + 12 k, k = 0 to 13
      - 1.6 um
+
+Release 1.2 widens every strap to 2.0 um and repeats the pairs every 6 um, on M8 and on M9, so that each net holds a third of either layer and the drop stays well inside its limit (the plan, Power grid and IR drop). Each VDD strap still lies 1.0 um east of a VSS strap, and the bump lines still run along the gaps of pairs. Straps of 1.805 um and wider need at least two cuts in any via that lands on them from above (``MINIMUMCUT 2`` in the kit's technology LEF), so a via of the level above onto a release 1.2 strap must have two cuts or more.
+
+.. list-table:: M9 supply straps (LEF of ``l10_respin_eco_margin``, release 1.2)
+   :header-rows: 1
+
+   * - Net
+     - Strap centres (um)
+     - Width
+   * - ``VSS``
+     - x = 4.5 + 6 k, k = 0 to 28
+     - 2.0 um
+   * - ``VDD``
+     - x = 7.5 + 6 k, k = 0 to 28
+     - 2.0 um
 
 Bumps stand on a 48 um grid over the block whose first bump is 24 um from the lower-left corner in both directions. A bump is VDD where its column and row numbers add up to an even number and VSS elsewhere. Every bump column runs along the 1.0 um gap of a strap pair, so each bump lands on the M9 strap of its own net.
 

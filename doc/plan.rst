@@ -8,7 +8,7 @@ The engine is one flat block, ``ahe``, built in ASAP7 at 850 MHz with 12 SRAM ma
 Units
 -----
 
-Data flows from west to east. Hit records enter on the west edge and are loaded into the lane pairs, the lanes run the program that the sequencer broadcasts, texel requests and returns pass through the texel port on the east edge, and verdicts leave on the west edge.
+Data flows from west to east. Hit records enter on the west edge and are loaded into the lane pairs, the lanes run the program that the sequencer broadcasts, texel requests and returns pass through the texel port on the east edge, and verdicts leave on the west edge. The texel queue's slices for the operand bits that verdicts share stand beside the verdict queue (Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +300,8 @@ The core is a 1.6:1 rectangle at 53% utilization of standard cells and macros. T
 
 The lane pairs are five columns in the middle of the die at 10 lanes. Each has its two context macros stacked, pins facing the pair's lane logic, and is kept together through placement by a region, with channels between the regions. The regions are removed before the clock tree is built, so that the tree's buffers are legalized beside their sinks. The microcode macros stand on the south side below the lane pairs, one in R0 and one in MY, with their pin edges facing the sequencer between them, so that the warp-select path is short and the instruction broadcast reaches every pair. The control unit and the AXI4-Lite pins also sit between the two banks, so that the microcode write bus reaches both pin edges without crossing a macro. The south-west corner holds no macro within 20 um, to leave room for the root buffer and gate. The staging macros stand on the east edge beside the texel port with their pins facing west. Macros are placed in R0 or MY only, since their pins are on M4 on one edge. Macros block M1 to M4, so signals cross them on M5 to M7.
 
+Most of the texel port stands in the east column, but not all of it. A lane's texel request is its operands {b, a} and its verdict is {code, b[23:0]}, so the same 24 operand bits of every lane feed a row of the texel request queue and a row of the verdict queue. The lane-pair regions keep other units out of the pair columns, and the placer puts the texel queue's slices for these bits, about 465 row registers with their fill and drain muxes (1,641 cells in run ``l10_respin_eco_margin``), beside the verdict queue in the west column. The 240 operand nets then end in the west, and only the 24 bits of the queue's output word cross the die to the east. A region that held the whole texel port in the east column (run ``l10_respin_texel_east``) made the placed wire 6.7% longer, 405.9 mm against 380.4 mm, and placement added 627 cells and took 7.6% SLVT cells against 4.0%, for 11 ps more setup slack. Release 1.2 therefore keeps these slices in the west column, as releases 1.0 and 1.1 do. The queue's link registers for these bits stand with them, so the crossing lies on the output path to the texel pins, about 165 um long. On ``l10_respin_eco_margin`` the hand-off views at SS give ``tex_req_data[55:32]`` 185 ps of setup slack against their 640 ps output budget, where the other bits keep 210 ps or more. Link registers in the east column would move the crossing onto the drain path into them, which keeps only 100 to 120 ps. The layout picture colours every cell by its unit, so they show in the texel port's colour beside the verdict port.
+
 .. list-table:: Pin sides
    :header-rows: 1
 
@@ -320,6 +322,183 @@ Power grid and IR drop
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps over the cells and across the macros' M4 supply pins, M7 straps, and wide M8 and M9 straps that join the bumps. Bumps lie on a 48 um grid over the block with VDD and VSS alternating in both directions. The grid's origin is the die's lower-left corner offset by 24 um in x and y, so the first VDD bump sits at (24, 24) um. The sign-off run takes the bump footprints on M9 as the power sources.
 
 Static IR drop is linear in current, so the limit of 3% at 1.25 times full-load power is held as 2.4% at the full-load power that the sign-off run measures. The block is one level with its own bumps, so the whole budget belongs to its grid. The kit's macro views carry a placeholder clock-pin energy of 1.345 pJ an edge, about 2.3 mW for each clock pin at 850 MHz, and the sign-off run adds the specified 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``. A script of the flow writes a run-time copy of each macro view with its internal power removed and its timing unchanged, which the sign-off configuration names.
+
+Releases 1.0 and 1.1 have one VSS and one VDD strap of 1.6 um on M8 and on M9 for every 12 um, so each net holds 13% of either layer. Sign-off read 2.34% of drop on VDD and 2.31% on VSS on ``l10_scan_by_leaf``, 0.06 points inside the limit. ``scripts/drop_map.py`` splits sign-off's drop files into 24 regions of 29.7 by 28.0 um. The bumps stand in two rows, at y = 24 and 72 um, so the north row of regions, 40 um and more from a bump row, holds the worst drop of both nets. Near a bump the drop is 6 to 7 mV, the part that the vertical stack and the rails take, and the rest is lateral.
+
+.. list-table:: Worst drop by region on ``l10_scan_by_leaf`` (mV, north row first)
+   :header-rows: 1
+
+   * - Net
+     - y (um)
+     - x 0
+     - x 30
+     - x 59
+     - x 89
+     - x 119
+     - x 148
+   * - VDD
+     - 84 to 112
+     - 15.3
+     - 16.4
+     - 14.0
+     - 15.8
+     - 13.6
+     - 10.8
+   * - VDD
+     - 0 to 28
+     - 6.1
+     - 11.6
+     - 11.8
+     - 11.4
+     - 8.1
+     - 8.1
+   * - VSS
+     - 84 to 112
+     - 9.5
+     - 13.2
+     - 15.0
+     - 14.7
+     - 14.1
+     - 16.2
+   * - VSS
+     - 0 to 28
+     - 10.2
+     - 10.4
+     - 8.0
+     - 13.3
+     - 10.7
+     - 6.8
+
+The worst VDD point is the context macro of pair 0 at (36.6, 96.9) um. Of the 3.20 mA that enter its region, 69% arrive on M8, 18% on M9 and 10% on M6. The worst VSS point is the even staging macro at (172.7, 96.9) um, and of the 2.08 mA that enter its region 33% arrive on M7, 30% on M8 and 25% on M9. The M8 and M9 straps carry the lateral current, and the widest segments of them carry up to 3.7 mA on M8 and 6.9 mA on M9. The kit's technology LEF gives no current-density limit, so these currents are given for comparison only.
+
+Release 1.2 puts more metal where the current flows, within the rules of the technology LEF. M8 allows straps of 2.0 um at most, and straps of 1.0 um and wider need 1.0 um between them. Release 1.2 therefore keeps the strap pair of each bump line, VSS on the south or west side and VDD on the other, widens every strap to 2.0 um and repeats the pairs every 6 um on M8 and on M9. Each net then holds 33% of either layer, 2.5 times as much as before. A bump line still runs along the gap of a pair, so every bump and every supply point of the sign-off configuration lands on a strap of its own net. M7 keeps its straps of 0.544 um every 10.8 um, the widest that its width table allows, because M7 also carries signals over the macros.
+
+The grid was judged on the routed layout of release 1.0 before any layout of release 1.2 (``make grid-trial``): the power grid is drawn anew on that layout and sign-off's drop analysis is run on it alone, with the power of ``l10_scan_by_leaf``. The grid of release 1.0 drawn the same way gives sign-off's figure again.
+
+.. list-table:: Drop on the routed layout of release 1.0 (``make grid-trial``)
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - Worst drop
+     - Widest M8 / M9 segment current
+   * - ``l10_grid_stock``
+     - release 1.0
+     - 2.34% (VDD), 2.31% (VSS)
+     - 3.96 / 6.85 mA
+   * - ``l10_grid_pairs_6um``
+     - 2.0 um M8 and M9 straps, pairs every 6 um
+     - 1.52% (VDD), 1.51% (VSS)
+     - 2.50 / 4.29 mA
+   * - ``l10_grid_m7_dense``
+     - the same, and M7 straps every 5.4 um
+     - 1.35%
+     - not read
+
+The second grid keeps 37% of the budget as margin, beyond the goal of 2.16% that keeps a tenth. The third gains 0.17 points more for twice the M7 straps, which would take another 12% of the M7 tracks from signals, and was not taken. With the new grid the worst regions stay where they were, but the north row drops to 9.6 to 10.7 mV on VDD and 6.5 to 10.6 mV on VSS.
+
+On release 1.2's own layout (``l10_respin_eco_margin``) sign-off reads 1.21% on VDD and 1.20% on VSS at 34.56 mW, lower than the trial on release 1.0's layout. The trial drew the grid over finished signal wiring, and the difference was not traced further. The worst points are the same two macros as before.
+
+.. list-table:: Worst drop by region on ``l10_respin_eco_margin`` (mV)
+   :header-rows: 1
+
+   * - Net
+     - y (um)
+     - x 0
+     - x 30
+     - x 59
+     - x 89
+     - x 119
+     - x 148
+   * - VDD
+     - 84 to 112
+     - 7.3
+     - 8.5
+     - 7.5
+     - 8.2
+     - 7.1
+     - 5.9
+   * - VDD
+     - 0 to 28
+     - 2.9
+     - 5.5
+     - 5.4
+     - 5.2
+     - 3.9
+     - 3.8
+   * - VSS
+     - 84 to 112
+     - 4.8
+     - 6.5
+     - 7.9
+     - 7.6
+     - 7.4
+     - 8.4
+   * - VSS
+     - 0 to 28
+     - 4.3
+     - 5.2
+     - 3.7
+     - 7.6
+     - 5.6
+     - 3.2
+
+Spare cells
+-----------
+
+Release 1.2 carries spare cells, so that a later logic fix changes only metal. The flow places them once global placement is done and before detailed placement (``flow/respin/spares.tcl``), in sets on a grid of 9 by 4 points over the core, 19.54 um apart in x and 27.47 um in y. On an empty core every point then lies within 16.9 um of a set. A point that falls on a macro or its 2 um halo moves to the nearest spot 1 um clear of the halo, if one lies within 4 um, and the set is dropped otherwise. Four sets are dropped, two under the microcode banks and two on the context stack of pair 2, and ten move by 1.0 to 3.8 um, which leaves 32 sets.
+
+.. list-table:: One spare set
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``
+     - 2
+     - gates
+   * - ``NOR2x1``
+     - 2
+     - gates
+   * - ``INVx2``
+     - 3
+     - inverters, and the select of the mux
+   * - ``BUFx2``
+     - 2
+     - buffers
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one of the inverters, since the kit has no mux cell
+   * - ``SDFHx1``
+     - 1
+     - a scan flip-flop
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the set
+
+A set takes 1.21 um\ :sup:`2`, and the 32 sets 38.7 um\ :sup:`2`, 0.60% of the standard-cell area. Utilization at the outline is counted before they are added and does not change. All cells are LVT. Every input of a set, the flop's clock, scan input and scan enable included, is tied low by the set's tie cell, and no output has a net. Cells and nets are named ``spare_C_R_*`` for column C and row R of the grid. Every spare cell but the flop and every tie net is marked dont-touch, so no repair of the flow resizes or removes them. The flops are left free, because the clock tree builder stops on a dont-touch register. With their clocks tied they are no sinks of the tree and lie on no timing path, so no repair touches them either. Once detailed placement is done every spare cell is fixed in place, so that the legalization of the clock tree and of the repairs moves none of them.
+
+A fix that uses a spare flop joins its clock pin to a leaf net of the same clock, behind the same clock gate as the registers that it works with, since the nearest leaf may belong to the other clock or to a lane pair's gate. It puts the flop on a chain by breaking the nearest hop of that chain in metal, and the clock-tree, hold, crossing and scan checks are run again.
+
+The floorplan check holds the plan on the placed layout: 32 complete sets, every input tied to its own tie cell, no output with a load, every flop of the block within 20 um of a set, and a spare area under 1% of the cell area. ``make check-spares`` holds the same rules on the routed layout, and every spare cell to its size and place after detailed placement. On the routed layout of ``l10_respin_eco_margin`` the farthest flop lies 18.3 um from a set. A case with the sets clustered in one corner fails the check (``make check-floorplan-clustered``).
+
+Sign-off and the project's own checks see the spare cells as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Spare cells
+   * - equivalence (sign-off's and the project's proof)
+     - they drive nothing, so no compared point depends on them
+   * - gated flops
+     - the 32 spare flops count as flops without a gate
+   * - scan chains
+     - the spare flops are scan flops on no chain, and the floorplan check and the chain check leave cells named ``spare_*`` out of their count
+   * - clock tree and timing
+     - the spare flops have no clock, and the project's clock-tree and setup checks leave them out by name
+   * - LVS
+     - the kit has no LVS deck, and sign-off's layout-versus-netlist comparison traces the tie nets like any other net
 
 Clock tree
 ----------
@@ -364,6 +543,10 @@ The first budget gave 273 ps to the east edge: 45 ps for the port buffer and roo
 The leaf levels are the largest part. Leaf clusters of 24 registers within 25 um gave a 40 ps leaf buffer and put the latest register at 354 ps, so the tree builder takes clusters of 16 within 20 um. The earliest register sees the clock at 274 ps, so the skew between registers is 60 ps, within the 80 ps limit.
 
 The sinks near the root get added delay, so that the skew between registers stays within 80 ps. The macros' clock pins are taken off the macro tree and hung on their bank gate through a driver of their own, ahead of the registers that drive their inputs, because their typical-only views keep a 50 ps hold requirement at the fast corner that a register launching on the same edge cannot meet without many hold buffers. The lead is up to 80 ps at the slow corner, where the inputs' setup slack allows it, and at least 35 ps, and the read paths gain what the inputs give. The latest macro, a microcode bank, sees the clock at 273 ps: 74 ps to the root gate's output, 165 ps of trunk, buffers and its bank gate, and 34 ps in its driver. The control clock's tree is built to the core tree's latency, so that paths between the two domains need no padding.
+
+In release 1.2 the same tree builder settings left BUFx4 repeaters between the root gate and four of the unit gates, and a BUFx24 that drove only the root gate and slowed the buffer before it. The latest register, in the multiply bank of pair 3, then saw the clock at 399 ps and the skew was 94 ps (run ``l10_respin_fixed_spares``). The flow of release 1.2 therefore makes every trunk repeater with at most four loads the planned BUFx12f once the tree is built, which gave 353 ps, and then makes every buffer and inverter of the tree SLVT, 1,044 cells, so that every register sees the clock earlier by about the same share. The latest register then sees the clock at 344 ps, 6 ps under the limit, with 74 ps of skew (run ``l10_respin_eco_margin``). The SLVT share of the block rises to about 5%.
+
+Once the layout is routed, the control tree is trimmed on extracted wires to the core tree's latency, which moved it by 32 ps on release 1.2 and left a path between the two trees with 4 ps of hold at sign-off. The hold repair after that trim keeps the same 15 ps margin as the tree step in release 1.2, and none in releases 1.0 and 1.1, whose trim was small.
 
 Timing budgets
 --------------

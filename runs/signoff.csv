@@ -37,3 +37,22 @@ ahe_eco,setup_slack_ns,0.044188
 ahe_eco,synth_cells,35229
 ahe_eco,timed_endpoints,39248
 ahe_eco,wire_length_um,418090
+ahe_respin,bench_cycles_per_hit,2.346
+ahe_respin,bench_full_cycles_per_hit,2.346
+ahe_respin,bench_lanes,10
+ahe_respin,bench_quarter_cycles_per_hit,9.385
+ahe_respin,bench_window_end_ns,1823.39
+ahe_respin,bench_window_start_ns,763.812
+ahe_respin,cell_area_um2,6796.07
+ahe_respin,core_area_um2,19321.3
+ahe_respin,cycles_per_hit_8_lanes,2.9325
+ahe_respin,die_area_um2,19954.5
+ahe_respin,excepted_endpoints,0
+ahe_respin,exceptions,2
+ahe_respin,hold_slack_ns,0.011904
+ahe_respin,period_ns,1.176
+ahe_respin,power_mw,34.5556
+ahe_respin,setup_slack_ns,0.058398
+ahe_respin,synth_cells,35229
+ahe_respin,timed_endpoints,39248
+ahe_respin,wire_length_um,418353
