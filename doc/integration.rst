@@ -28,7 +28,7 @@ Releases
 
 Release 1.1 carries one change. A read or write of an unmapped address completes with ``DECERR``, so that a driver can tell a hole in the address map from a refused access, which still answers ``SLVERR``. The interface specification gives the response of every access (AXI4-Lite registers). The ECO keeps the outline, the pins and their order, the power grid, the clock tree and the place of every cell of release 1.0. It adds 49 cells and removes 2, all in the control unit's response logic and the busy signal that it reads, and reroutes 138 nets. Sign-off found the outline, the pins and their order unchanged, and its worst slacks of release 1.1 differ from those of 1.0 by less than 1 ps (``runs/eco_decerr.rst``). The figures below are of release 1.0 and hold for release 1.1 unless a figure of ``l10_decerr_eco`` is given beside them.
 
-Release 1.2 has the function of release 1.1 in a new layout with the die, every signal pin and the pin order of release 1.0, so its abstract can replace 1.0's in place. Its supply straps on M9 are wider and twice as many (Supplies), its placement, clock tree and routing are new, and it carries 32 sets of spare cells for metal-only fixes. The figures in the rest of these notes are of release 1.0. The main figures of release 1.2 are below, and its Liberty views, written by ``make release-1.2``, give its port timing. A level above must take its clock arrivals from those views, since they differ from release 1.0's.
+Release 1.2 has the function of release 1.1 in a new layout with the die, every signal pin and the pin order of release 1.0, so its abstract can replace 1.0's in place. Its supply straps on M9 are wider and twice as many (Supplies), its placement, clock tree and routing are new, and it carries 32 sets of spare cells for metal-only fixes. The figures in the rest of these notes are of release 1.0. The main figures of release 1.2 are below, and its Liberty views, written by ``make release-1.2``, give its port timing. A level above must take its clock arrivals from those views, since they differ from release 1.0's. Its scan chains have the same lengths, 1,103 or 1,104 flops, but another order, which the stitch report of its own flow (``scan_chains.txt`` among the reports in ``build/respin``) gives.
 
 .. list-table:: Release 1.2 against release 1.0 (sign-off)
    :header-rows: 1

@@ -290,4 +290,4 @@ Each row is one run of the layout flow, named by the design and what changed in 
 
 The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``hold_repair.rst`` records the runs from ``l10_leaf_order`` on, ``power.rst`` the power runs and ``views.rst`` the hand-off views read back. ``l10_scan_by_leaf`` is the layout that is handed over, and ``signoff.csv`` holds the figures of its sign-off run with ``--record``. ``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``afff289`` with an empty home: it rebuilt the same layout from the committed files, and the whole sign-off with the release bars, the proof of the routed netlist against the RTL, every own check and its self-test, the views check and the power runs passed in 66 minutes, with a continuous-integration run beside it for part of that time. ``.ci/run`` passed in a fresh clone in 9.6 minutes. ``l10_decerr_eco`` is release 1.1, the functional ECO on the routed database of ``l10_scan_by_leaf`` (``eco_decerr.rst``), and ``signoff.csv`` also holds the figures of its sign-off run, under ``ahe_eco``. ``make signoff SIGNOFF_ARGS=--release`` then ran as a whole in a fresh clone of commit ``6bdd8ab`` with an empty home and nothing beside it, and exited 0 in 78 minutes: 39 for release 1.0 (``l10_scan_by_leaf`` rebuilt, its whole sign-off, the proof, the own checks and their self-test, the views check and the power runs) and 39 for release 1.1 (the ECO, its whole sign-off with the release bars, the same own scripts on the ECO layout and the mutants of the new logic). Both sign-offs gave SIGNOFF PASS with the figures of ``signoff.csv``. An earlier ``make signoff SIGNOFF_ARGS=--record`` in a clone of commit ``802cc63`` had passed release 1.0 in 63 minutes and stopped at the ECO's register comparison, which commit ``347b9e3`` runs again when it leaves points undecided. The area of ``l10_decerr_eco`` in the table is the router's measure, as in the other rows; sign-off reads 6,828.4 um\ :sup:`2` without taps. ``.ci/run`` passed in a fresh clone of commit ``8a4826f`` in 6.3 minutes, with nothing beside it (12.6 minutes in a clone of commit ``347b9e3``, beside a sign-off run). Commit ``a64168c`` then changed the patched bench's unmapped writes and ran the mutants of the new logic at four bench seeds, with no change to any layout. ``.ci/run`` passed in a fresh clone of it in 4.9 minutes, and ``make signoff SIGNOFF_ARGS=--release`` in another fresh clone with an empty home and nothing beside it exited 0 in 57 minutes: 30 for release 1.0 and 27 for release 1.1, each sign-off with SIGNOFF PASS and the figures of ``signoff.csv``.
 
-The runs from ``l10_grid_stock`` to ``l10_respin_eco_margin`` are recorded in ``l10_respin.rst``. ``l10_respin_eco_margin`` is release 1.2, and ``signoff.csv`` holds the figures of its sign-off run under ``ahe_respin``. The runs from ``l10_respin_fixed_spares`` on were built in a second build folder (``make release-1.2 RESPIN_BUILD=build/respin_r3``) while sign-off read the first, with the same commands. Cells and area of the ``l10_respin`` rows are counted from the routed DEF as in the rows above, and the grid runs are sign-off's drop analysis alone.
+The runs from ``l10_grid_stock`` to ``l10_respin_eco_margin`` are recorded in ``l10_respin.rst``. ``l10_respin_eco_margin`` is release 1.2, and ``signoff.csv`` holds the figures of its sign-off run under ``ahe_respin``. ``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``9bf7a4a`` with an empty home and nothing beside it, and exited 0 in 89 minutes: 28 for release 1.0, 29 for release 1.1 and 32 for release 1.2, whose routed DEF equalled that of ``l10_respin_eco_margin`` byte for byte. All three sign-offs gave SIGNOFF PASS, and their ``record`` checks against ``signoff.csv`` passed. The runs from ``l10_respin_fixed_spares`` on were built in a second build folder (``make release-1.2 RESPIN_BUILD=build/respin_r3``) while sign-off read the first, with the same commands. Cells and area of the ``l10_respin`` rows are counted from the routed DEF as in the rows above, and the grid runs are sign-off's drop analysis alone.

@@ -283,4 +283,12 @@ On the same layout the routed netlist was proved equal to the patched RTL (EQUIV
 
 The repair-buffer count moves by about 80 between runs of the same design: 3,305 on ``l10_respin_spares``, 3,383 on ``l10_respin_fixed_spares`` and 3,314 on the release. Most repair buffers are placed by timing-driven global placement for slew and wire length on the wide buses, as in release 1.0 (the hold repair record), and 3,314 keeps 43 of them in hand.
 
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit ``9bf7a4a``, with an empty home and nothing beside it, rebuilt release 1.2 in ``build/respin`` with the same routed DEF, byte for byte, and exited 0 in 89 minutes, 32 of them for release 1.2:
+
+::
+
+   SIGNOFF PASS ahe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ahe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ahe_respin: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 Not run or not checked here: a trial of a fix that uses a spare cell, so the metal-only route of a fix is planned and not shown, and the cause of the lower drop on release 1.2's own layout than in the grid trial.
