@@ -2,6 +2,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/respin.mk
+include flow/metal.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/logic_eco.mk
@@ -11,9 +12,10 @@ include scripts/eco_mutants.mk
 .DEFAULT_GOAL := all
 
 # every result from the committed files: release 1.0 and its hand-off views,
-# the ECO of release 1.1 and its views, and the new layout of release 1.2
+# the ECO of release 1.1 and its views, the new layout of release 1.2, and the
+# metal-only ECO of release 1.3 on it
 .PHONY: all release-1.0 release-1.1
-all: release-1.0 release-1.1 release-1.2
+all: release-1.0 release-1.1 release-1.2 release-1.3
 
 release-1.0: gds views
 
@@ -32,7 +34,7 @@ ci-signoff:
 ci-early: ci-flow macro-views
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ahe_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-ci: ci-signoff ci-early equiv check-reset-x check-idle-selects ci-eco eco-mutants ci-respin
+ci: ci-signoff ci-early equiv check-reset-x check-idle-selects ci-eco eco-mutants ci-respin ci-metal
 
 # the whole sign-off of release 1.0, then the proof of the routed netlist
 # against the RTL, the own checks on it, the hand-off views read back and the
@@ -48,6 +50,7 @@ signoff:
 	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory respin-signoff || status=1; \
+	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  exit $$status
 
 signoff-1.0: gds views macro-views

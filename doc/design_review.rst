@@ -197,3 +197,43 @@ The plan's sections on the power grid, the texel port's placement and the spare 
      - low
      - Spare cells are fixed once detailed placement is done. ``make check-spares`` holds every spare cell of the routed layout to its size and place after detailed placement, and rejects a copy with one spare gate resized.
      - ``make check-spares``
+
+Release 1.3
+-----------
+
+The interface specification's texel deferral and the plan's section on release 1.3, with the spare-cell plan, were reviewed against the requirements before the ECO was run. The reading worked cases through the two documents alone and stopped at five findings. Each was fixed in the specification, the plan or the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The clock-tree and chain checks left out every cell named ``spare_*``. Once ``spare_4_0_flop0`` holds ``TEX_DEFER``, joins a control leaf and becomes the 1,105th flop of a chain, those checks would skip exactly the register that the ECO adds, and ``make check-spares`` would fail on the two sets that the ECO uses.
+     - high
+     - The checks leave out a spare flop because its clock is on a tie cell, not because of its name, so the wired flop is a sink and a chain member like any other. The ECO stage writes the list of spare cells that it wires, and the spare check of release 1.3 reports them by name and place, holds every other spare to its ties, size and place, and measures the reach to the complete sets that are left. Both equivalence proofs compare the flop with the RTL register without a name map.
+     - ``make metal-check-spares`` and its two bad cases, ``make checks`` on the ECO layout (clock tree, chains, shift), sign-off's ``equiv`` and the project's proof
+   * - T2
+     - A ``TEX`` decoded with ``TEX_DEFER`` set while its slot still waits for a return could be read either as deferred at once or as squashed and issued again, and a later clear of the bit would then turn it into a fetch. The verdict codes differ between the two readings.
+     - high
+     - The specification states that a ``TEX`` is deferred whatever the state of its slot and of the request queue, and waits only for verdict-queue room. The decode of release 1.2 already gives an unsupported instruction that order, and the mapping feeds the new case into the unsupported check itself.
+     - bench test ``texdefer`` (slot held busy when the bit is set), the proofs of the routed netlist against the patched RTL
+   * - T3
+     - The plan estimated the slack into the defer decision from a path between core registers. The new path is launched on the control tree and captured on the core tree, and the ``AO22`` also lengthens two paths of release 1.2. No hold figure was given.
+     - medium
+     - The plan gives the measured leaf arrivals and the setup and hold slack of every changed path before and after the ECO, from sign-off's parasitics.
+     - the table in the plan (Release 1.3), sign-off's ``slack`` on the ECO layout
+   * - T4
+     - The sentence "No decode can see either value" read as a contradiction of the rule before it, and a wrong defer near the write could not be told at the ports from a right one, since only a fetch had a stated latency.
+     - medium
+     - The specification says that every decode sees exactly one of the two values, that the core's timing up to the write's edge does not depend on the write, and that a deferred instruction decoded in cycle D presents its first verdict in cycle D + 4 with the verdict queue empty.
+     - bench test ``texdefer`` (a ``TEX`` decoded at the edge that raises ``BVALID`` and one in the cycle before)
+   * - T5
+     - The purpose given for the bit, to keep every fetch off the texture L1 link, does not hold: requests of fetches decoded before the write still leave, and software could not tell when the link was quiet.
+     - medium
+     - The specification says that the bit stops new fetches, that queued requests still leave and their returns are still owed, and that software which must take the L1 away also clears ``ENABLE`` and waits for ``BUSY`` to clear.
+     - bench test ``texdefer``

@@ -283,11 +283,24 @@ Defer verdicts
 
 The engine ends every active thread of a warp with the defer verdict, keeping the ray ID, in these cases:
 
-* an instruction is unsupported: ``OP`` 14 or 15, nonzero reserved bits, a destination of ``r0`` for an operation that writes a register (``OP`` 0 to 11), or ``TEX`` with ``PAIR`` and ``RD`` of 7;
+* an instruction is unsupported: ``OP`` 14 or 15, nonzero reserved bits, a destination of ``r0`` for an operation that writes a register (``OP`` 0 to 11), ``TEX`` with ``PAIR`` and ``RD`` of 7, or, from release 1.3, any ``TEX`` decoded while ``TEX_DEFER`` is set (below);
 * the warp is about to execute one more instruction than ``STEP_LIMIT`` allows (``STEP_LIMIT`` instructions are executed, and the next is replaced by the defer);
 * a ``BEQ`` whose condition differs between the warp's active threads.
 
 The instruction that causes the defer has no other effect. A fetch that is issued again for lack of a slot or of queue room is not counted by the step limit.
+
+Texel deferral
+~~~~~~~~~~~~~~
+
+``CTRL`` bit 1, ``TEX_DEFER``, stops new texel fetches. While it is set, a ``TEX`` is unsupported, so its warp's active threads end with the defer verdict, and nothing is sent on the texel request link for it. Such a ``TEX`` takes no slot, sets no pending bit and sends no request. Every other instruction, and every program that fetches nothing, runs as before. Releases 1.0 to 1.2 ignore the bit: a write to ``CTRL`` there changes ``ENABLE`` alone, and ``CTRL`` reads bit 1 as 0. Release 1.3 implements it.
+
+* **When a new value applies.** The write to ``CTRL`` is served at a control edge, and at that edge ``TEX_DEFER`` takes the written value and ``BVALID`` rises. Control edges coincide with core edges. A ``TEX`` decoded in the core cycle that begins at the edge that raises ``BVALID``, or in any later cycle, sees the new value. A ``TEX`` decoded in an earlier core cycle sees the old value. Every decode sees exactly one of the two values, because the bit reaches the decode on the core edge itself. The timing of the core up to that edge does not depend on the write.
+* **Decode cycle at the ports.** A decode is not visible at the ports, but with its queue empty and the link ready, an instruction decoded in core cycle D presents its first entry in cycle D + 4: a fetch its first request on ``tex_req_valid``, and a deferred instruction its first verdict on ``vrd_valid``.
+* **Order against the other waits.** While ``TEX_DEFER`` is set, a ``TEX`` is deferred whatever the state of its slot and of the request queue. Like every defer, it waits only for room in the verdict queue.
+* **A fetch issued again.** A ``TEX`` that is squashed for lack of a slot, of request-queue room or of verdict-queue room changes nothing, and the warp issues it again. Each decode takes the value of its own cycle. A fetch that was squashed while the bit was clear and is decoded again after it is set ends with the defer. A ``TEX`` that found no verdict-queue room while the bit was set, and is decoded again after it is cleared, runs as a fetch if its slot and the request queue have room, and is squashed again otherwise.
+* **Requests and returns already under way.** Requests of fetches decoded before the new value applies still leave on the link, whenever ``tex_req_ready`` lets them, and their returns are still owed. A warp deferred by the bit may be owed returns of fetches that it executed before. They are accepted as always, written to the warp's registers and not counted in ``STRAY_COUNT``, and the warp is freed for new hits only after the last of them has been written, as for every warp. Its defer verdicts may leave before those returns arrive. The link is quiet once ``BUSY`` reads 0 after the bit was set, so software that must take the texture L1 away sets ``TEX_DEFER``, clears ``ENABLE`` and waits for ``BUSY`` to clear.
+* **Control reset.** ``ctl_rst_n`` clears ``TEX_DEFER`` at the first control edge that samples it low, so a ``TEX`` decoded in the core cycle that begins at that edge, or later, sees 0. An access in the first control cycle after the reset is served as usual and reads ``CTRL`` as 0.
+* ``TEX_DEFER`` acts whether ``ENABLE`` is set or clear, since resident warps run to their end when ``ENABLE`` is cleared. Its defers count in ``DEFER_COUNT`` like every defer verdict.
 
 AXI4-Lite registers
 -------------------
@@ -306,7 +319,7 @@ The port serves one access at a time. When a read and a write are both waiting, 
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``ENABLE``: run programs on accepted hits
+     - bit 0 ``ENABLE``: run programs on accepted hits; bit 1 ``TEX_DEFER``: defer every texel fetch (release 1.3; read as 0 before)
    * - 0x0004
      - ``STATUS``
      - RO

@@ -482,23 +482,101 @@ A fix that uses a spare flop joins its clock pin to a leaf net of the same clock
 
 The floorplan check holds the plan on the placed layout: 32 complete sets, every input tied to its own tie cell, no output with a load, every flop of the block within 20 um of a set, and a spare area under 1% of the cell area. ``make check-spares`` holds the same rules on the routed layout, and every spare cell to its size and place after detailed placement. On the routed layout of ``l10_respin_eco_margin`` the farthest flop lies 18.3 um from a set. A case with the sets clustered in one corner fails the check (``make check-floorplan-clustered``).
 
-Sign-off and the project's own checks see the spare cells as follows.
+Sign-off and the project's own checks see the spare cells as follows. A spare that a fix has wired is an ordinary cell to every check.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Spare cells
+     - Unused spare cells
    * - equivalence (sign-off's and the project's proof)
      - they drive nothing, so no compared point depends on them
    * - gated flops
-     - the 32 spare flops count as flops without a gate
+     - the unused spare flops count as flops without a gate
    * - scan chains
-     - the spare flops are scan flops on no chain, and the floorplan check and the chain check leave cells named ``spare_*`` out of their count
+     - the unused spare flops are scan flops on no chain. The chain check of the routed netlist leaves out the flops whose clock is on a tie cell, and the floorplan check of the placed layout leaves out cells named ``spare_*``
    * - clock tree and timing
-     - the spare flops have no clock, and the project's clock-tree and setup checks leave them out by name
+     - the unused spare flops have their clock on a tie cell, and the project's clock-tree check leaves out the registers whose clock is on a tie cell. The setup check of the placed layout in continuous integration leaves out the clock pins of ``spare_*`` flops
    * - LVS
      - the kit has no LVS deck, and sign-off's layout-versus-netlist comparison traces the tie nets like any other net
+
+Release 1.3: texel deferral by metal alone
+------------------------------------------
+
+Release 1.3 adds ``CTRL`` bit 1, ``TEX_DEFER`` (interface specification, Texel deferral), as a change of metal alone on the routed layout of release 1.2 (run ``l10_respin_eco_margin``). Its patch ``eco/texdefer_rtl.patch`` adds one control register, its read-back, and one more unsupported case in the decode: ``(OP == TEX) & TEX_DEFER``. The layout keeps every cell where it is, and the logic is mapped by hand onto 14 spare cells of two sets, ``spare_4_0`` beside the control unit and ``spare_6_0`` beside the decode. ``flow/metal/eco.tcl`` finds each net by a query on the routed database (the data pin of a named register, the output of a named gate, a leaf of the control clock gate) rather than by its generated name alone, and stops if a query finds a cell or pin other than the plan expects.
+
+.. list-table:: Mapping of the new logic (release 1.2 layout)
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Inputs from the routed netlist
+   * - ``TEX_DEFER`` register, its data ``ctl_rst_n & (write of CTRL ? WDATA[1] : TEX_DEFER)``
+     - ``spare_4_0_flop0`` (``SDFHx1``), ``spare_4_0_andor0`` (``AO22``, the mux on inverted data), ``spare_4_0_nor0`` (the reset)
+     - the write select of ``ENABLE`` and its complement, ``w_data[1]``'s inverted output, the inverted control reset
+   * - read of ``CTRL``: ``ar_addr`` = 0
+     - ``spare_4_0_nand0``, ``spare_4_0_nand1``, ``spare_4_0_nor1``
+     - the decode of bits [15:5] and [1:0] = 0 that the read mux already has, and the inverted outputs of ``ar_addr[4:2]``
+   * - read-back, ``axi_rdata[1]`` loads ``TEX_DEFER`` on a read of ``CTRL``
+     - ``spare_4_0_inv0``, ``spare_6_0_nand0``, ``spare_6_0_nor0``, ``spare_6_0_inv0``, ``spare_6_0_nor1``, ``spare_6_0_inv1``, ``spare_6_0_nand1``
+     - the old data of ``axi_rdata[1]``, the select of a read served in ``IDLE``, the inverted control reset
+   * - defer decision: ``TEX`` with ``TEX_DEFER`` is unsupported
+     - ``spare_6_0_andor0`` (``AO22``)
+     - ``instr[28]``'s inverted output and the decode of ``OP != TEX``, both in the sequencer
+
+The decode of release 1.2 reads the reserved bits of the instruction only in its unsupported check, through one gate input for bit 28, and a nonzero reserved field makes an instruction unsupported whatever its other fields hold. Feeding that input ``~reserved[0] & ~(OP == TEX & TEX_DEFER)`` in place of ``~reserved[0]`` therefore adds exactly the new case, and it is one ``AO22`` whose inputs the netlist already has: ``(~r28 & ~tex) | (~r28 & ~TEX_DEFER)``. The register keeps its true value, as every register of the netlist does, so that both equivalence proofs can match it to the RTL.
+
+* **Clock.** The spare flop is clocked from ``clknet_leaf_9`` of the control clock gate, the leaf of the ``ENABLE`` register, whose buffer stands 7.6 um from it. One more load on a leaf of 13 sinks moves its arrival by about a picosecond, and the clock tree changes by that leaf's wire alone.
+* **Scan.** The flop joins the chain that runs through ``u_ctl.w_data[5]`` and ``u_ctl.w_data[4]``, the nearest hop whose two flops sit on the same leaf, 10.6 um of detour in all: ``w_data[5]``'s output feeds the spare's scan input, and the spare's output feeds ``w_data[4]``'s. Its scan enable is the one of ``w_data[4]``. That chain grows by one flop, from 1,103 to 1,104, so the eight chains still hold 1,103 or 1,104 flops. Since ``SDFHx1`` has only an inverted output, the rest of that chain shifts inverted once more, and the shift simulation follows the chain as traced from the layout.
+* **Timing into the defer decision.** The new value leaves the spare flop at a control edge, which is a core edge, and must reach the decode's capture flops in one core cycle, launched on the control tree and captured on the core tree. The control leaf of the spare flop arrives 320.8 ps after the clock pin at SS and 191.8 ps at FF, against 325.5 and 205.9 ps for ``instr[28]``, so the launch is early by 5 to 14 ps rather than late. The table gives the slack of the paths through the ``AO22`` and the other changed points, from the project's timing of sign-off's parasitics of each layout, with sign-off's constraints and corners.
+* **Hold and slew.** The spare flop's data comes through two gates from control registers on the same leaf, and the decode's new input keeps over 100 ps of hold at FF. No hold or slew fix was needed, so the spare buffers stay unused.
+* **Routing.** Only the nets whose pins change are routed again: 14 new nets, the 15 nets of release 1.2 that gain or lose a load, and the two tie nets whose loads leave. Wires stay on M1 to M7, so that V7, M8, V8 and M9 are those of release 1.2. The router also moves the wires of a neighbour where it makes way, and dont-touch does not hold them.
+
+The read-back first took its load from the enable that every ``axi_rdata`` bit shares. That enable also holds the completion of a microcode read, and sign-off's equivalence check found the state in which it differs: in ``STATE_UCODE`` with ``ar_addr`` = 0, which no run reaches, the first mapping loaded ``TEX_DEFER`` in place of the microcode word. The read-back now takes the select of a read served in ``IDLE``, which the shared enable joins to the control reset, and joins the reset itself through one more ``NOR2`` and inverter of ``spare_6_0``.
+
+.. list-table:: Slack of the changed paths (own timing on sign-off's parasitics, release 1.2 ``l10_respin_eco_margin`` and release 1.3 ``l10_texdefer_metal``)
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - 1.2
+     - 1.3
+   * - ``instr[28]`` through the reserved-bit input (``spare_6_0_andor0`` A1 in 1.3)
+     - setup, SS
+     - +287.0 ps
+     - +208.1 ps
+   * - ``OP != TEX`` decode, worst path through its driver
+     - setup, SS
+     - +206.5 ps
+     - +194.6 ps
+   * - ``TEX_DEFER`` into the decode (``spare_6_0_andor0`` B2)
+     - setup, SS
+     - none
+     - +223.5 ps
+   * - ``instr[28]`` through the reserved-bit input
+     - hold, FF
+     - +122.0 ps
+     - +155.6 ps
+   * - ``TEX_DEFER`` into the decode
+     - hold, FF
+     - none
+     - +109.5 ps
+   * - ``TEX_DEFER`` data (``spare_4_0_flop0`` D)
+     - hold, FF
+     - none
+     - +65.0 ps
+   * - scan hop ``w_data[5]`` to ``w_data[4]`` (to and from the spare flop in 1.3), shift mode
+     - hold, FF
+     - +16.9 ps
+     - +19.5 and +39.8 ps
+   * - ``axi_rdata[1]`` data, worst path
+     - hold, FF
+     - +22.9 ps
+     - +69.3 ps
+   * - whole block, sign-off
+     - setup SS and hold FF
+     - +58.4 and +11.9 ps
+     - +58.4 and +11.9 ps
 
 Clock tree
 ----------

@@ -13,8 +13,9 @@ puts "parasitics: $parasitics"
 # clock arrival at every register and macro clock pin, late derate, slow corner
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
-  # spare flops, clock tied low
-  if {[string match spare_* [get_full_name $pin]]} continue
+  # unused spare flops, clock tied low
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1 && [string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} continue
   set arrival [get_property $pin arrival_max_rise]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {![string is double -strict $arrival] || [llength $clocks] != 1} {

@@ -1,6 +1,9 @@
 # CHECK_DEF names the placed layout and CHECK_CONFIG the flow settings
 # With CHECK_SPARES_ONLY set, only the spare rules are judged, as on a routed
 # layout, whose fillers and repairs the other rules do not allow for.
+# CHECK_SPARES_IN_USE lists the spare cells that a metal-only fix has wired;
+# they are reported and held to their sizes and places, and their sets no
+# longer count as complete.
 set failures {}
 set judging [expr {![info exists ::env(CHECK_SPARES_ONLY)]}]
 proc fail {text} {
@@ -350,6 +353,24 @@ if {![dict exists $settings SPARE_SETS]} {
   set message "[dict size $sets] spare sets, $planned planned"
   if {[dict size $sets] == $planned} { pass $message } else { fail $message }
 
+  # spares wired by a fix
+  set in_use [expr {[info exists ::env(CHECK_SPARES_IN_USE)] ? $::env(CHECK_SPARES_IN_USE) : {}}]
+  set used_sets {}
+  foreach cell_name $in_use {
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL" || [lsearch -exact $spares $inst] < 0} {
+      fail "$cell_name is listed as a spare in use, but the layout has no such spare"
+      continue
+    }
+    regexp {^(spare_\d+_\d+)_} $cell_name -> set_name
+    dict set used_sets $set_name 1
+    lassign [$inst getLocation] x y
+    puts [format "used %s %s at (%.3f, %.3f)" $cell_name [[$inst getMaster] getName] [um $x] [um $y]]
+  }
+  if {[llength $in_use]} {
+    puts "used sets: [join [dict keys $used_sets] {, }], [llength $in_use] cells"
+  }
+
   # completeness, and the tie net of each set with one tie cell
   set ties {}
   set tie_nets {}
@@ -373,13 +394,19 @@ if {![dict exists $settings SPARE_SETS]} {
       lappend incomplete "$name without [join $missing {, }]"
       continue
     }
+    if {[dict exists $used_sets $name]} continue
     set box [$tie getBBox]
     lappend ties [expr {[um [$box xMin]] + [um [$box dx]] / 2}] [expr {[um [$box yMin]] + [um [$box dy]] / 2}]
   }
   if {[llength $incomplete]} {
     fail "[llength $incomplete] of [dict size $sets] spare sets are incomplete, such as [lindex $incomplete 0]"
   } else {
-    pass "[dict size $sets] spare sets complete, each with [join [lrange [dict keys $spare_kinds] 0 end-1] {, }] and [lindex [dict keys $spare_kinds] end] cells"
+    set kinds "[join [lrange [dict keys $spare_kinds] 0 end-1] {, }] and [lindex [dict keys $spare_kinds] end] cells"
+    if {[dict size $used_sets]} {
+      pass "[dict size $sets] spare sets hold $kinds, and [expr {[dict size $sets] - [dict size $used_sets]}] of them are unused"
+    } else {
+      pass "[dict size $sets] spare sets complete, each with $kinds"
+    }
   }
 
   # inputs on the own tie net, and no load on any output but the tie's own set
@@ -388,6 +415,7 @@ if {![dict exists $settings SPARE_SETS]} {
   dict for {name insts} $sets {
     set own_net [expr {[dict exists $tie_nets $name] ? [dict get $tie_nets $name] : ""}]
     foreach inst $insts {
+      if {[lsearch -exact $in_use [$inst getName]] >= 0} continue
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
@@ -403,18 +431,19 @@ if {![dict exists $settings SPARE_SETS]} {
       }
     }
   }
+  set unused [expr {[llength [lmap inst $spares { expr {[lsearch -exact $in_use [$inst getName]] < 0 ? $inst : [continue]} }]] - [dict size $sets]}]
   if {[llength $untied]} {
     fail "[llength $untied] spare inputs are not tied to their set's tie cell, such as [lindex $untied 0]"
   } else {
-    pass "every spare input tied to its set's tie cell"
+    pass "every input of the $unused unused spare cells tied to its set's tie cell"
   }
   if {[llength $loaded]} {
     fail "[llength $loaded] spare outputs have a load, such as [lindex $loaded 0]"
   } else {
-    pass "no spare output has a load"
+    pass "no output of an unused spare cell has a load"
   }
 
-  # reach from every flop of the block to the nearest complete set
+  # reach from every flop of the block to the nearest complete set that is left
   set far {}
   set farthest 0.0
   set farthest_name ""
@@ -432,7 +461,13 @@ if {![dict exists $settings SPARE_SETS]} {
       set farthest_name [$inst getName]
     }
   }
-  if {[llength $far]} {
+  if {[llength $far] && [llength $in_use]} {
+    foreach name $far {
+      puts "beyond $name"
+    }
+    puts [format "reach: %d flops lie farther than %s um from a complete spare set that is left, %s at %.1f um" \
+      [llength $far] $reach $farthest_name $farthest]
+  } elseif {[llength $far]} {
     fail [format "%d flops lie farther than %s um from a complete spare set, %s at %.1f um" [llength $far] $reach $farthest_name $farthest]
   } else {
     pass [format "every flop within %s um of a complete spare set, the farthest at %.1f um" $reach $farthest]

@@ -73,12 +73,20 @@ while f"scan_in[{index}]" in loads:
 
 if not chains or min(length for length, _ in chains) == 0:
     sys.exit("scan chains: no chain with flops found in the netlist")
-# spare flops stay off the chains until a fix uses them
-scan_flops = sum(1 for name, (master, _) in cells.items() if master.startswith("SDF") and not name.startswith("spare_"))
+# spare flops with their clock on a tie cell stay off the chains until a fix uses them
+tied = {pins.get("L") for master, pins in cells.values() if master.startswith("TIELO")}
+scan_flops = sum(1 for master, pins in cells.values() if master.startswith("SDF") and pins.get("CLK") not in tied)
 stitched = sum(length for length, _ in chains)
 print(f"{stitched} of {scan_flops} scan flops on {len(chains)} chains")
 if stitched != scan_flops:
     sys.exit(f"scan chains: {scan_flops - stitched} scan flops are on no chain")
+
+# balance, since test time follows the longest chain
+lengths = [length for length, _ in chains]
+mean = sum(lengths) / len(lengths)
+print(f"chain lengths {min(lengths)} to {max(lengths)}, mean {mean:.1f}, limit 1.0% of the mean")
+if max(lengths) - mean > 0.01 * mean or mean - min(lengths) > 0.01 * mean:
+    sys.exit("scan chains: a chain is more than 1.0% from the mean length")
 
 with open(plusargs_path, "w") as out:
     out.write(f"+chains={len(chains)}\n")
