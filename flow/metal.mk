@@ -29,14 +29,14 @@ metal-mutants-bad:
 
 # the ECO on the routed database of release 1.2
 METAL_START = $(RESPIN_BUILD)/final
-METAL_FINAL = $(METAL_BUILD)/final
+METAL_FINAL = $(METAL_BUILD)/routed
 METAL_WORK = $(CURDIR)/$(METAL_BUILD)/orfs
 METAL_RESULTS = $(METAL_WORK)/results/asap7/ahe/base
 
-$(METAL_BUILD)/layout.stamp: FORCE
+$(METAL_BUILD)/routed.stamp: FORCE
 	$(call content_stamp,$@,flow/metal/eco.tcl flow/load_setup.tcl $(METAL_START)/ahe.odb $(METAL_START)/ahe.sdc,$(FLOW_THREADS))
 
-$(METAL_FINAL)/ahe.def: $(METAL_BUILD)/layout.stamp
+$(METAL_FINAL)/ahe.def: $(METAL_BUILD)/routed.stamp
 	@mkdir -p $(METAL_FINAL) $(METAL_BUILD)/logs
 	METAL_START_DB=$(METAL_START)/ahe.odb METAL_SDC=$(METAL_START)/ahe.sdc METAL_OUT=$(METAL_FINAL) FLOW_DIR=$(CURDIR)/flow \
 	  PLATFORM_DIR=$(PLATFORM_HOME) SLOW_LIB_FILES='$(CI_SLOW_LIB_FILES)' FAST_LIB_FILES='$(CI_FAST_LIB_FILES)' \
@@ -120,8 +120,10 @@ ci-metal: metal-src
 	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/ci_metal
 	$(MAKE) --no-print-directory metal-mutants metal-mutants-bad
 
-# the layout picture of release 1.3
+# the layout picture of release 1.3: the spare cells in use and the wires of
+# the nets that the ECO changed, around the two sets
 .PHONY: metal-layout-image
 metal-layout-image:
-	$(MAKE) --no-print-directory layout-image PICTURE_BUILD=build/picture_metal PICTURE_DEF=$(METAL_FINAL)/ahe.def \
-	  LAYOUT_PICTURE=runs/ahe_metal_layout.png
+	$(MAKE) --no-print-directory build/picture_metal/ahe_objects.txt PICTURE_BUILD=build/picture_metal PICTURE_DEF=$(METAL_FINAL)/ahe.def
+	python3 -B scripts/layout_image.py build/picture_metal/ahe_objects.txt runs/ahe_metal_layout.png \
+	  --eco $(METAL_FINAL)/ahe.def $(METAL_FINAL)/changed_nets.txt $(METAL_SPARES_USED)

@@ -338,17 +338,112 @@ def clock_picture(objects, path, width):
     picture.save(path, width)
 
 
+LAYER_COLORS = {"M1": "#b0b0b0", "M2": "#1f77b4", "M3": "#2ca02c", "M4": "#ff7f0e", "M5": "#9467bd", "M6": "#8c564b",
+                "M7": "#e377c2"}
+ECO_SPARE = ("spare cells in use", "#d00000")
+ECO_UNUSED = ("unused spare cells", "#000000")
+
+
+def def_wires(path, names):
+    """Segments (layer, x0, y0, x1, y1) of the named nets' regular wiring."""
+    wires = collections.defaultdict(list)
+    inside = False
+    net = None
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            words = line.split()
+            if words[:1] == ["-"]:
+                net = words[1].replace("\\", "")
+            if net not in names:
+                continue
+            for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+\d+)?\s*\))+)", line):
+                previous = None
+                for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points):
+                    x = previous[0] if x == "*" else float(x) * DBU
+                    y = previous[1] if y == "*" else float(y) * DBU
+                    if previous:
+                        wires[net].append((layer, *previous, x, y))
+                    previous = (x, y)
+    return wires
+
+
+def eco_picture(objects, path, width, def_path, nets_path, spares_path):
+    die = [float(value) for value in objects["die"][0]]
+    nets = {line.strip() for line in open(nets_path) if line.strip()}
+    used = {line.strip() for line in open(spares_path) if line.strip()}
+    wires = def_wires(def_path, nets)
+    missing = sorted(nets - set(wires))
+    if missing:
+        sys.exit(f"no wires in the layout for {', '.join(missing[:4])}")
+    segments = [segment for net in wires.values() for segment in net]
+    used_boxes = [list(map(float, box)) for name, master, kind, *box in objects["cell"] if name in used]
+    if len(used_boxes) != len(used):
+        sys.exit("a spare cell in use is not in the layout")
+    xs = [value for segment in segments for value in (segment[1], segment[3])] + [box[0] for box in used_boxes] + [box[2] for box in used_boxes]
+    ys = [value for segment in segments for value in (segment[2], segment[4])] + [box[1] for box in used_boxes] + [box[3] for box in used_boxes]
+    window = [max(die[0], min(xs) - 8.0), max(die[1], min(ys) - 8.0), min(die[2], max(xs) + 8.0), min(die[3], max(ys) + 8.0)]
+    size = (window[2] - window[0]) * 0.025
+
+    def inside(box):
+        return box[2] > window[0] and box[0] < window[2] and box[3] > window[1] and box[1] < window[3]
+
+    picture = Picture()
+    frame_layer = picture.layer("#000000", hollow=True)
+    picture.box(frame_layer, *window)
+    used_layer = picture.layer(ECO_SPARE[1])
+    unused_layer = picture.layer(ECO_UNUSED[1])
+    wire_layers = {layer: picture.layer(color) for layer, color in LAYER_COLORS.items()}
+    cell_layer = picture.layer("#e4e4e4", "#c8c8c8")
+    macro_layer = picture.layer("#f4f4f4", "#303030")
+    counts = collections.Counter()
+    for name, master, kind, *box in objects["cell"]:
+        box = [min(max(float(value), low), high) for value, low, high in zip(box, window[:2] * 2, window[2:] * 2)]
+        if not inside(box) or box[0] >= box[2] or box[1] >= box[3]:
+            continue
+        if kind == "BLOCK":
+            picture.box(macro_layer, *box)
+        elif name in used:
+            picture.box(used_layer, *box)
+            counts["used"] += 1
+        elif name.startswith("spare_"):
+            picture.box(unused_layer, *box)
+        elif not kind.startswith(PHYSICAL_TYPES):
+            picture.box(cell_layer, *box)
+    for layer, x0, y0, x1, y1 in segments:
+        if layer not in wire_layers:
+            sys.exit(f"wire on {layer}, which the picture has no color for")
+        counts[layer] += 1
+        picture.line(wire_layers[layer], x0, y0, x1, y1, 0.05)
+    print(f"eco picture: {len(wires)} nets, {len(segments)} wire segments, {counts['used']} spare cells in use")
+
+    entries = [(f"{ECO_SPARE[0]} ({counts['used']})", used_layer), (ECO_UNUSED[0], unused_layer)]
+    entries += [(f"{layer} wires of the changed nets", wire_layers[layer]) for layer in LAYER_COLORS if counts[layer]]
+    legend(picture, entries, window[0], window[1] - size * 1.6, 3, size * 0.9)
+    picture.save(path, width)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("objects")
     parser.add_argument("image")
     parser.add_argument("--clock", action="store_true")
+    parser.add_argument("--eco", nargs=3, metavar=("DEF", "NETS", "SPARES"))
     parser.add_argument("--width", type=int, default=1200)
     arguments = parser.parse_args()
     objects = read_objects(arguments.objects)
     if arguments.clock:
         clock_picture(objects, arguments.image, arguments.width)
         mark_generated(arguments.image, "clock-image")
+    elif arguments.eco:
+        eco_picture(objects, arguments.image, arguments.width, *arguments.eco)
+        mark_generated(arguments.image, "metal-layout-image")
     else:
         units_picture(objects, arguments.image, arguments.width)
         mark_generated(arguments.image, "layout-image")

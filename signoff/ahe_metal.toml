@@ -13,8 +13,8 @@ metal = "build/metal"
 # synthesized netlist of the patched sources, and the ECO layout
 [files]
 synth = "$metal/synth/ahe.v"
-def = "$metal/final/ahe.def"
-gds = "$metal/final/ahe.gds"
+def = "$metal/routed/ahe.def"
+gds = "$metal/routed/ahe.gds"
 
 [[mode]]
 name = "func"
