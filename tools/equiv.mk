@@ -11,8 +11,8 @@ EQUIV_THREADS ?= 8
 EQUIV_RTL_LIST ?= $(RTL_LIST)
 EQUIV_RTL_FILES ?= $(shell sed -e 's://.*::' -e 's:\#.*::' $(EQUIV_RTL_LIST) 2>/dev/null)
 EQUIV_STAGES ?= $(FLOW_BUILD)/synth/stages
-# instances renamed in the proof's copy of the netlist, as OLD=NEW
-EQUIV_RENAME ?=
+# instances renamed in the proof's copy of the netlist, a line of OLD NEW each
+EQUIV_RENAME_FILE ?=
 
 $(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL_LIST) $(EQUIV_RTL_FILES)
 	@mkdir -p $(dir $@)
@@ -20,11 +20,11 @@ $(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL_LIST) $(EQUIV_RTL_FILES)
 	  --findings $(EQUIV_DIR)/ref_findings.txt -o $@ $(EQUIV_RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(EQUIV_DIR)/ref.log; exit 1; }
 
-$(EQUIV_DIR)/in/net.v: $(EQUIV_DB) flow/write_netlist.tcl flow/drop_ports.py flow/rename_cells.py
+$(EQUIV_DIR)/in/net.v: $(EQUIV_DB) flow/write_netlist.tcl flow/drop_ports.py flow/rename_cells.py $(EQUIV_RENAME_FILE)
 	@mkdir -p $(dir $@)
 	FLOW_DB=$(EQUIV_DB) FLOW_NETLIST=$(EQUIV_DIR)/placed.v $(LAYOUT_CMD) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	python3 -B flow/drop_ports.py $(EQUIV_DIR)/placed.v $@ scan_out
-	$(if $(EQUIV_RENAME),python3 -B flow/rename_cells.py $@ $@ $(EQUIV_RENAME))
+	$(if $(EQUIV_RENAME_FILE),python3 -B flow/rename_cells.py $@ $@ $(EQUIV_RENAME_FILE))
 
 # the same netlist with one inverter made a buffer, which the proof must reject
 $(EQUIV_DIR)/in/net_bad.v: $(EQUIV_DIR)/in/net.v
