@@ -11,24 +11,30 @@ Releases
 
    * - Release
      - Layout
-     - Unmapped AXI4-Lite address
+     - Unmapped AXI4-Lite address, ``CTRL`` bit 1
      - Views
    * - 1.0
      - ``l10_scan_by_leaf``
-     - ``SLVERR``
+     - ``SLVERR``, ignored
      - ``make release-1.0``, in ``build/flow/views/``
    * - 1.1
      - ``l10_decerr_eco``, a functional ECO on the routed layout of 1.0
-     - ``DECERR``
+     - ``DECERR``, ignored
      - ``make release-1.1``, in ``build/eco/views/``
    * - 1.2
      - ``l10_respin_eco_margin``, release 1.1's function laid out anew on the die and signal pins of 1.0
-     - ``DECERR``
+     - ``DECERR``, ignored
      - ``make release-1.2``, in ``build/respin/views/``
+   * - 1.3
+     - ``l10_texdefer_metal``, a change of metal alone on the routed layout of 1.2
+     - ``DECERR``, ``TEX_DEFER``
+     - ``make release-1.3``, in ``build/metal/views/``
 
 Release 1.1 carries one change. A read or write of an unmapped address completes with ``DECERR``, so that a driver can tell a hole in the address map from a refused access, which still answers ``SLVERR``. The interface specification gives the response of every access (AXI4-Lite registers). The ECO keeps the outline, the pins and their order, the power grid, the clock tree and the place of every cell of release 1.0. It adds 49 cells and removes 2, all in the control unit's response logic and the busy signal that it reads, and reroutes 138 nets. Sign-off found the outline, the pins and their order unchanged, and its worst slacks of release 1.1 differ from those of 1.0 by less than 1 ps (``runs/eco_decerr.rst``). The figures below are of release 1.0 and hold for release 1.1 unless a figure of ``l10_decerr_eco`` is given beside them.
 
 Release 1.2 has the function of release 1.1 in a new layout with the die, every signal pin and the pin order of release 1.0, so its abstract can replace 1.0's in place. Its supply straps on M9 are wider and twice as many (Supplies), its placement, clock tree and routing are new, and it carries 32 sets of spare cells for metal-only fixes. The figures in the rest of these notes are of release 1.0. The main figures of release 1.2 are below, and its Liberty views, written by ``make release-1.2``, give its port timing. A level above must take its clock arrivals from those views, since they differ from release 1.0's. Its scan chains have the same lengths, 1,103 or 1,104 flops, but another order, which the stitch report of its own flow (``scan_chains.txt`` among the reports in ``build/respin``) gives.
+
+Release 1.3 adds ``TEX_DEFER``, ``CTRL`` bit 1, with which software stops new texel fetches (interface specification, Texel deferral). It changes only wires on M1 to M7 and the vias between them: every cell, tap and filler of release 1.2 keeps its place and size, and the supply straps and their vias on V7 to M9 are unchanged, so release 1.2's LEF, pins and grid serve release 1.3 as they are. Fourteen spare cells of the sets ``spare_4_0`` and ``spare_6_0`` now carry logic, and 30 complete sets are left for a later fix. The spare flop that holds the bit is a sink of the control clock and sits on scan chain 4, as its 724th flop, between ``u_ctl.w_data[5]`` and ``u_ctl.w_data[4]``, so the chain order of release 1.2 changes at that hop alone. Release 1.3's Liberty views give its port timing.
 
 .. list-table:: Release 1.2 against release 1.0 (sign-off)
    :header-rows: 1

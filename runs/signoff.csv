@@ -37,6 +37,25 @@ ahe_eco,setup_slack_ns,0.044188
 ahe_eco,synth_cells,35229
 ahe_eco,timed_endpoints,39248
 ahe_eco,wire_length_um,418090
+ahe_metal,bench_cycles_per_hit,2.346
+ahe_metal,bench_full_cycles_per_hit,2.346
+ahe_metal,bench_lanes,10
+ahe_metal,bench_quarter_cycles_per_hit,9.385
+ahe_metal,bench_window_end_ns,1823.39
+ahe_metal,bench_window_start_ns,763.812
+ahe_metal,cell_area_um2,6796.07
+ahe_metal,core_area_um2,19321.3
+ahe_metal,cycles_per_hit_8_lanes,2.9325
+ahe_metal,die_area_um2,19954.5
+ahe_metal,excepted_endpoints,0
+ahe_metal,exceptions,2
+ahe_metal,hold_slack_ns,0.011907
+ahe_metal,period_ns,1.176
+ahe_metal,power_mw,34.5565
+ahe_metal,setup_slack_ns,0.058398
+ahe_metal,synth_cells,35265
+ahe_metal,timed_endpoints,39252
+ahe_metal,wire_length_um,418776
 ahe_respin,bench_cycles_per_hit,2.346
 ahe_respin,bench_full_cycles_per_hit,2.346
 ahe_respin,bench_lanes,10
