@@ -314,8 +314,12 @@ puts $changed_file [join [lsort [lmap net $changed { $net getName }]] \n]
 close $changed_file
 
 # routing of the changed nets
-# Their wires are removed and routed again on M2 to M7, so that V7 and the
-# grid's layers above it stay as they are. Antennas are cured by metal alone.
+# Their wires are removed and routed again on the flow's signal layers, M2 to
+# M7, so that V7 and the grid's layers above it stay as they are. A router that
+# cured an antenna with a cell would break the metal-only rule, so the cell
+# count is held.
+set cell_count [llength [$block getInsts]]
+set_routing_layers -signal M2-M7
 global_route -start_incremental
 foreach net $changed {
   set wire [$net getWire]
@@ -323,20 +327,15 @@ foreach net $changed {
     odb::dbWire_destroy $wire
   }
 }
-set_net_routing -layers M2-M7 [lmap net $changed { $net getName }]
 global_route -end_incremental
-set held {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [lsearch -exact $changed $net] < 0 && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
+detailed_route -droute_end_iter 64 -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+set antennas [check_antennas]
+puts "eco: $antennas antenna violations after routing"
+if {[llength [$block getInsts]] != $cell_count} {
+  error "eco: routing changed the cell count from $cell_count to [llength [$block getInsts]]"
 }
-detailed_route -droute_end_iter 64 -bridge_antennas -verbose 0
-puts "eco: [check_antennas] antenna violations after routing"
-puts "eco: [check_wiring] wiring faults after routing"
-foreach net $held {
-  $net setDoNotTouch 0
+if {$antennas > 0} {
+  error "eco: antenna violations on the rerouted nets"
 }
 
 write_db $out/ahe.odb
