@@ -129,7 +129,7 @@ Threads have no state of their own beyond the active mask of their warp, which i
 
 A running warp is ready when its hold counter is zero and it does not wait for texels. The hold counter is set to 7 at issue and loaded at F with ``STALL`` - 2 (``STALL`` 0 to 2 count as 3, and ``BEQ`` always loads 5), then counts down each cycle, so that the warp issues again exactly ``STALL`` cycles after the previous issue. A squashed instruction changes neither the PC nor the step count, and the warp issues it again when its hold counter runs out. The wait flag is set when an executed instruction has ``WAIT`` and is cleared at the edge that registers the last drain write of the warp's returns.
 
-A ``BEQ`` resolves in E2. If the equality bits of the active threads all agree, the PC becomes ``TARGET`` or PC + 1; otherwise the warp gets a pending defer, and its next issue is decoded as a forced defer. Forced defers (pending defer, step count at zero, unsupported instruction) read ``r0`` through copy B and enter the verdict queue with code 3.
+A ``BEQ`` resolves in E2. If the equality bits of the active threads all agree, the PC becomes ``TARGET`` or PC + 1; otherwise the warp gets a pending defer, and its next issue is decoded as a forced defer. Forced defers (pending defer, step count at zero, unsupported instruction) read ``r0`` through copy B and enter the verdict queue with code 3. In release 1.3 the unsupported check also takes a ``TEX`` while ``TEX_DEFER`` is set. The bit comes straight from the control register, whose edges are core edges, so a decode sees the value of its own cycle, and a forced defer waits for verdict-queue room alone, never for a slot or request-queue room.
 
 Context write port
 ------------------

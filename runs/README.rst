@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the layout flow, named by the design and what changed in it. Setup figures are at the slow corner with the late derate, and hold is the worse of the two corners, both from the router's own timer unless marked (s) for the sign-off run. Insertion and skew of the core clock are read by ``make check-clock-tree`` on the routed DEF with extracted wires. Cells count standard cells without fillers, taps included. Area is standard-cell area.
 
-``make respin-layout-image`` draws ``ahe_respin_layout.png`` from release 1.2's routed layout in ``build/respin/final``, with the spare cells in black. It held ``l10_respin_eco_margin`` when the picture was drawn. ``make layout-image`` draws ``ahe_layout.png`` (the standard cells coloured by unit, with the macros and the port sides) and ``make clock-image`` draws ``ahe_clock_tree.png``, both from the routed layout in ``build/flow/final``, which held ``l10_scan_by_leaf`` when they were drawn.
+``make metal-layout-image`` draws ``ahe_metal_layout.png`` from release 1.3's routed layout in ``build/metal/routed``: the spare cells in use in red, the other spare cells in black and the wires of the nets that the ECO changed, coloured by layer, over the strip of the die that they cross. It held ``l10_texdefer_metal`` when the picture was drawn. ``make respin-layout-image`` draws ``ahe_respin_layout.png`` from release 1.2's routed layout in ``build/respin/final``, with the spare cells in black. It held ``l10_respin_eco_margin`` when the picture was drawn. ``make layout-image`` draws ``ahe_layout.png`` (the standard cells coloured by unit, with the macros and the port sides) and ``make clock-image`` draws ``ahe_clock_tree.png``, both from the routed layout in ``build/flow/final``, which held ``l10_scan_by_leaf`` when they were drawn.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,27 @@ Each row is one run of the layout flow, named by the design and what changed in 
      - 0
      - 49,062
      - 6,918
+   * - ``l10_texdefer_first_map``
+     - metal-only ECO, sign-off of equivalence, frozen layers and timing
+     - +58.4 (s)
+     - 0 (s)
+     - +11.9 (s)
+     - n/a
+     - 0
+     - 49,062
+     - 6,918
+   * - ``l10_texdefer_metal``
+     - release 1.3: metal-only ECO, GDS, sign-off
+     - +58.4 (s)
+     - 0 (s)
+     - +11.9 (s)
+     - n/a
+     - 0
+     - 49,062
+     - 6,918
 
 The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``hold_repair.rst`` records the runs from ``l10_leaf_order`` on, ``power.rst`` the power runs and ``views.rst`` the hand-off views read back. ``l10_scan_by_leaf`` is the layout that is handed over, and ``signoff.csv`` holds the figures of its sign-off run with ``--record``. ``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``afff289`` with an empty home: it rebuilt the same layout from the committed files, and the whole sign-off with the release bars, the proof of the routed netlist against the RTL, every own check and its self-test, the views check and the power runs passed in 66 minutes, with a continuous-integration run beside it for part of that time. ``.ci/run`` passed in a fresh clone in 9.6 minutes. ``l10_decerr_eco`` is release 1.1, the functional ECO on the routed database of ``l10_scan_by_leaf`` (``eco_decerr.rst``), and ``signoff.csv`` also holds the figures of its sign-off run, under ``ahe_eco``. ``make signoff SIGNOFF_ARGS=--release`` then ran as a whole in a fresh clone of commit ``6bdd8ab`` with an empty home and nothing beside it, and exited 0 in 78 minutes: 39 for release 1.0 (``l10_scan_by_leaf`` rebuilt, its whole sign-off, the proof, the own checks and their self-test, the views check and the power runs) and 39 for release 1.1 (the ECO, its whole sign-off with the release bars, the same own scripts on the ECO layout and the mutants of the new logic). Both sign-offs gave SIGNOFF PASS with the figures of ``signoff.csv``. An earlier ``make signoff SIGNOFF_ARGS=--record`` in a clone of commit ``802cc63`` had passed release 1.0 in 63 minutes and stopped at the ECO's register comparison, which commit ``347b9e3`` runs again when it leaves points undecided. The area of ``l10_decerr_eco`` in the table is the router's measure, as in the other rows; sign-off reads 6,828.4 um\ :sup:`2` without taps. ``.ci/run`` passed in a fresh clone of commit ``8a4826f`` in 6.3 minutes, with nothing beside it (12.6 minutes in a clone of commit ``347b9e3``, beside a sign-off run). Commit ``a64168c`` then changed the patched bench's unmapped writes and ran the mutants of the new logic at four bench seeds, with no change to any layout. ``.ci/run`` passed in a fresh clone of it in 4.9 minutes, and ``make signoff SIGNOFF_ARGS=--release`` in another fresh clone with an empty home and nothing beside it exited 0 in 57 minutes: 30 for release 1.0 and 27 for release 1.1, each sign-off with SIGNOFF PASS and the figures of ``signoff.csv``.
 
 The runs from ``l10_grid_stock`` to ``l10_respin_eco_margin`` are recorded in ``l10_respin.rst``. ``l10_respin_eco_margin`` is release 1.2, and ``signoff.csv`` holds the figures of its sign-off run under ``ahe_respin``. ``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``9bf7a4a`` with an empty home and nothing beside it, and exited 0 in 89 minutes: 28 for release 1.0, 29 for release 1.1 and 32 for release 1.2, whose routed DEF equalled that of ``l10_respin_eco_margin`` byte for byte. All three sign-offs gave SIGNOFF PASS, and their ``record`` checks against ``signoff.csv`` passed. The runs from ``l10_respin_fixed_spares`` on were built in a second build folder (``make release-1.2 RESPIN_BUILD=build/respin_r3``) while sign-off read the first, with the same commands. Cells and area of the ``l10_respin`` rows are counted from the routed DEF as in the rows above, and the grid runs are sign-off's drop analysis alone.
+
+``l10_texdefer_first_map`` and ``l10_texdefer_metal`` are recorded in ``l10_metal.rst``. ``l10_texdefer_metal`` is release 1.3, the change of metal alone on the routed layout of ``l10_respin_eco_margin``, and ``signoff.csv`` holds the figures of its sign-off run under ``ahe_metal``. Their cells and area are those of release 1.2, since the ECO adds, removes and resizes no cell, and their overflow is n/a, since only the changed nets were routed globally.
