@@ -215,13 +215,13 @@ The interface specification's texel deferral and the plan's section on release 1
    * - T1
      - The clock-tree and chain checks left out every cell named ``spare_*``. Once ``spare_4_0_flop0`` holds ``TEX_DEFER``, joins a control leaf and becomes the 1,105th flop of a chain, those checks would skip exactly the register that the ECO adds, and ``make check-spares`` would fail on the two sets that the ECO uses.
      - high
-     - The checks leave out a spare flop because its clock is on a tie cell, not because of its name, so the wired flop is a sink and a chain member like any other. The ECO stage writes the list of spare cells that it wires, and the spare check of release 1.3 reports them by name and place, holds every other spare to its ties, size and place, and measures the reach to the complete sets that are left. Both equivalence proofs compare the flop with the RTL register without a name map.
+     - The checks leave out a spare flop because its clock is on a tie cell, not because of its name, so the wired flop is a sink and a chain member like any other. The ECO stage writes the list of spare cells that it wires, and the spare check of release 1.3 reports them by name and place, holds every other spare to its ties, size and place, and measures the reach to the complete sets that are left. Sign-off's equivalence check pairs the flop with the RTL register by itself, and the project's proof gives it the patched synthesis's register name in its copy of the netlist (``flow/metal/proof_names.txt``), without which it was inconclusive.
      - ``make metal-check-spares`` and its two bad cases, ``make checks`` on the ECO layout (clock tree, chains, shift), sign-off's ``equiv`` and the project's proof
    * - T2
      - A ``TEX`` decoded with ``TEX_DEFER`` set while its slot still waits for a return could be read either as deferred at once or as squashed and issued again, and a later clear of the bit would then turn it into a fetch. The verdict codes differ between the two readings.
      - high
      - The specification states that a ``TEX`` is deferred whatever the state of its slot and of the request queue, and waits only for verdict-queue room. The decode of release 1.2 already gives an unsupported instruction that order, and the mapping feeds the new case into the unsupported check itself.
-     - bench test ``texdefer`` (slot held busy when the bit is set), the proofs of the routed netlist against the patched RTL
+     - bench test ``texdefer`` (a fetch issued again for lack of a slot, of request-queue room and of verdict-queue room while the bit changes), the proofs of the routed netlist against the patched RTL
    * - T3
      - The plan estimated the slack into the defer decision from a path between core registers. The new path is launched on the control tree and captured on the core tree, and the ``AO22`` also lengthens two paths of release 1.2. No hold figure was given.
      - medium
@@ -231,9 +231,9 @@ The interface specification's texel deferral and the plan's section on release 1
      - The sentence "No decode can see either value" read as a contradiction of the rule before it, and a wrong defer near the write could not be told at the ports from a right one, since only a fetch had a stated latency.
      - medium
      - The specification says that every decode sees exactly one of the two values, that the core's timing up to the write's edge does not depend on the write, and that a deferred instruction decoded in cycle D presents its first verdict in cycle D + 4 with the verdict queue empty.
-     - bench test ``texdefer`` (a ``TEX`` decoded at the edge that raises ``BVALID`` and one in the cycle before)
+     - bench test ``texdefer`` (a ``TEX`` decoded at the edge that raises ``BVALID`` and one in the cycle before, for a set, a clear and a control reset, with the first request or defer verdict taken at edge D + 5)
    * - T5
      - The purpose given for the bit, to keep every fetch off the texture L1 link, does not hold: requests of fetches decoded before the write still leave, and software could not tell when the link was quiet.
      - medium
      - The specification says that the bit stops new fetches, that queued requests still leave and their returns are still owed, and that software which must take the L1 away also clears ``ENABLE`` and waits for ``BUSY`` to clear.
-     - bench test ``texdefer``
+     - bench test ``texdefer`` (the bit set while ``tex_req_ready`` holds queued requests, which still leave, and no request after ``BUSY`` reads 0)
