@@ -225,8 +225,8 @@ The interface specification's texel deferral and the plan's section on release 1
    * - T3
      - The plan estimated the slack into the defer decision from a path between core registers. The new path is launched on the control tree and captured on the core tree, and the ``AO22`` also lengthens two paths of release 1.2. No hold figure was given.
      - medium
-     - The plan gives the measured leaf arrivals and the setup and hold slack of every changed path before and after the ECO, from sign-off's parasitics.
-     - the table in the plan (Release 1.3), sign-off's ``slack`` on the ECO layout
+     - The plan gives the measured leaf arrivals, and the run record the setup and hold slack of every changed path before and after the ECO, from sign-off's parasitics.
+     - ``runs/l10_metal.rst``, sign-off's ``slack`` on the ECO layout
    * - T4
      - The sentence "No decode can see either value" read as a contradiction of the rule before it, and a wrong defer near the write could not be told at the ports from a right one, since only a fetch had a stated latency.
      - medium

@@ -528,55 +528,11 @@ The decode of release 1.2 reads the reserved bits of the instruction only in its
 
 * **Clock.** The spare flop is clocked from ``clknet_leaf_9`` of the control clock gate, the leaf of the ``ENABLE`` register, whose buffer stands 7.6 um from it. One more load on a leaf of 13 sinks moves its arrival by about a picosecond, and the clock tree changes by that leaf's wire alone.
 * **Scan.** The flop joins the chain that runs through ``u_ctl.w_data[5]`` and ``u_ctl.w_data[4]``, the nearest hop whose two flops sit on the same leaf, 10.6 um of detour in all: ``w_data[5]``'s output feeds the spare's scan input, and the spare's output feeds ``w_data[4]``'s. Its scan enable is the one of ``w_data[4]``. That chain grows by one flop, from 1,103 to 1,104, so the eight chains still hold 1,103 or 1,104 flops. Since ``SDFHx1`` has only an inverted output, the rest of that chain shifts inverted once more, and the shift simulation follows the chain as traced from the layout.
-* **Timing into the defer decision.** The new value leaves the spare flop at a control edge, which is a core edge, and must reach the decode's capture flops in one core cycle, launched on the control tree and captured on the core tree. The control leaf of the spare flop arrives 321.0 ps after the clock pin at SS and 191.9 ps at FF, against 325.5 and 205.9 ps for ``instr[28]``, so the launch is early by 5 to 14 ps rather than late. The ``ENABLE`` register on the same leaf arrives 1.5 ps later at SS than in release 1.2, from the one added load. The table gives the slack of the paths through the ``AO22`` and the other changed points, from the project's timing of sign-off's parasitics of each layout, with sign-off's constraints and corners.
+* **Timing into the defer decision.** The new value leaves the spare flop at a control edge, which is a core edge, and must reach the decode's capture flops in one core cycle, launched on the control tree and captured on the core tree. The control leaf of the spare flop arrives 321.0 ps after the clock pin at SS and 191.9 ps at FF, against 325.5 and 205.9 ps for ``instr[28]``, so the launch is early by 5 to 14 ps rather than late. The ``ENABLE`` register on the same leaf arrives 1.5 ps later at SS than in release 1.2, from the one added load. The run record of release 1.3 (``runs/l10_metal.rst``) gives the slack of the paths through the ``AO22`` and the other changed points before and after the ECO, from sign-off's parasitics of each layout, with sign-off's constraints and corners.
 * **Hold and slew.** The spare flop's data comes through two gates from control registers on the same leaf, and the decode's new input keeps over 100 ps of hold at FF. No hold or slew fix was needed, so the spare buffers stay unused.
 * **Routing.** Only the nets whose pins change are routed again: 14 new nets, the 15 nets of release 1.2 that gain or lose a load, and the two tie nets whose loads leave. Wires stay on M1 to M7, so that V7, M8, V8 and M9 are those of release 1.2. The router also moves the wires of a neighbour where it makes way, and dont-touch does not hold them.
 
 The read-back first took its load from the enable that every ``axi_rdata`` bit shares. That enable also holds the completion of a microcode read, and sign-off's equivalence check found the state in which it differs: in ``STATE_UCODE`` with ``ar_addr`` = 0, which no run reaches, the first mapping loaded ``TEX_DEFER`` in place of the microcode word. The read-back now takes the select of a read served in ``IDLE``, which the shared enable joins to the control reset, and joins the reset itself through one more ``NOR2`` and inverter of ``spare_6_0``.
-
-.. list-table:: Slack of the changed paths (own timing on sign-off's parasitics, release 1.2 ``l10_respin_eco_margin`` and release 1.3 ``l10_texdefer_metal``)
-   :header-rows: 1
-
-   * - Path
-     - Check
-     - 1.2
-     - 1.3
-   * - ``instr[28]`` through the reserved-bit input (``spare_6_0_andor0`` A1 in 1.3)
-     - setup, SS
-     - +287.0 ps
-     - +209.5 ps
-   * - ``OP != TEX`` decode, worst path through its driver
-     - setup, SS
-     - +206.5 ps
-     - +194.7 ps
-   * - ``TEX_DEFER`` into the decode (``spare_6_0_andor0`` B2)
-     - setup, SS
-     - none
-     - +221.4 ps
-   * - ``instr[28]`` through the reserved-bit input
-     - hold, FF
-     - +122.0 ps
-     - +155.0 ps
-   * - ``TEX_DEFER`` into the decode
-     - hold, FF
-     - none
-     - +110.2 ps
-   * - ``TEX_DEFER`` data (``spare_4_0_flop0`` D)
-     - hold, FF
-     - none
-     - +66.4 ps
-   * - scan hop ``w_data[5]`` to ``w_data[4]`` (to and from the spare flop in 1.3), shift mode
-     - hold, FF
-     - +16.9 ps
-     - +19.5 and +41.1 ps
-   * - ``axi_rdata[1]`` data, worst path
-     - hold, FF
-     - +22.9 ps
-     - +68.5 ps
-   * - whole block, sign-off
-     - setup SS and hold FF
-     - +58.4 and +11.9 ps
-     - +58.4 and +11.9 ps
 
 Clock tree
 ----------

@@ -105,7 +105,53 @@ Of the 32 nets, 31 are the cone's: 14 new nets, 15 nets of release 1.2 that gain
      - 418,353 um
      - 418,776 um
 
-The worst paths of the block are those of release 1.2, and the changed paths keep over 100 ps of setup and hold at the decode, over 60 ps of hold into the register and 19.5 ps on the scan hop (the plan, Release 1.3). The whole ``signoff run signoff/ahe_metal.toml --record`` took 15 minutes with eight jobs (excerpt; the notes of the other checks are left out):
+The worst paths of the block are those of release 1.2. The table below times the changed paths with sign-off's constraints, corners and parasitics of each layout, in a timing session of the project's own: the decode keeps over 100 ps of setup and hold, the register's data over 60 ps of hold and the scan hop 19.5 ps.
+
+.. list-table:: Slack of the changed paths
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - ``l10_respin_eco_margin`` (1.2)
+     - ``l10_texdefer_metal`` (1.3)
+   * - ``instr[28]`` through the reserved-bit input (``spare_6_0_andor0`` A1 in 1.3)
+     - setup, SS
+     - +287.0 ps
+     - +209.5 ps
+   * - ``OP != TEX`` decode, worst path through its driver
+     - setup, SS
+     - +206.5 ps
+     - +194.7 ps
+   * - ``TEX_DEFER`` into the decode (``spare_6_0_andor0`` B2)
+     - setup, SS
+     - none
+     - +221.4 ps
+   * - ``instr[28]`` through the reserved-bit input
+     - hold, FF
+     - +122.0 ps
+     - +155.0 ps
+   * - ``TEX_DEFER`` into the decode
+     - hold, FF
+     - none
+     - +110.2 ps
+   * - ``TEX_DEFER`` data (``spare_4_0_flop0`` D)
+     - hold, FF
+     - none
+     - +66.4 ps
+   * - scan hop ``w_data[5]`` to ``w_data[4]`` (to and from the spare flop in 1.3), shift mode
+     - hold, FF
+     - +16.9 ps
+     - +19.5 and +41.1 ps
+   * - ``axi_rdata[1]`` data, worst path
+     - hold, FF
+     - +22.9 ps
+     - +68.5 ps
+   * - whole block, sign-off
+     - setup SS and hold FF
+     - +58.4 and +11.9 ps
+     - +58.4 and +11.9 ps
+
+The whole ``signoff run signoff/ahe_metal.toml --record`` took 15 minutes with eight jobs (excerpt; the notes of the other checks are left out):
 
 ::
 
