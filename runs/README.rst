@@ -311,3 +311,41 @@ The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of th
 The runs from ``l10_grid_stock`` to ``l10_respin_eco_margin`` are recorded in ``l10_respin.rst``. ``l10_respin_eco_margin`` is release 1.2, and ``signoff.csv`` holds the figures of its sign-off run under ``ahe_respin``. ``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``9bf7a4a`` with an empty home and nothing beside it, and exited 0 in 89 minutes: 28 for release 1.0, 29 for release 1.1 and 32 for release 1.2, whose routed DEF equalled that of ``l10_respin_eco_margin`` byte for byte. All three sign-offs gave SIGNOFF PASS, and their ``record`` checks against ``signoff.csv`` passed. The runs from ``l10_respin_fixed_spares`` on were built in a second build folder (``make release-1.2 RESPIN_BUILD=build/respin_r3``) while sign-off read the first, with the same commands. Cells and area of the ``l10_respin`` rows are counted from the routed DEF as in the rows above, and the grid runs are sign-off's drop analysis alone.
 
 ``l10_texdefer_first_map`` and ``l10_texdefer_metal`` are recorded in ``l10_metal.rst``. ``l10_texdefer_metal`` is release 1.3, the change of metal alone on the routed layout of ``l10_respin_eco_margin``, and ``signoff.csv`` holds the figures of its sign-off run under ``ahe_metal``. Their cells and area are those of release 1.2, since the ECO adds, removes and resizes no cell, and their overflow is n/a, since only the changed nets were routed globally.
+
+Clean builds
+------------
+
+Each release was built and signed off by ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty home, and continuous integration (``.ci/run``) ran in another. The times below had nothing else running unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Run
+     - Result
+   * - ``802cc63``
+     - ``make signoff`` (release 1.0)
+     - passed in 63 minutes, and 66 minutes in an earlier clone beside a continuous-integration run
+   * - ``6bdd8ab``
+     - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 and 1.1)
+     - exit 0 in 78 minutes (39 and 39)
+   * - ``a64168c``
+     - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 and 1.1)
+     - exit 0 in 57 minutes (30 and 27), after the bench's unmapped writes were strengthened
+   * - ``a64168c``
+     - ``.ci/run``
+     - passed in 4.9 minutes, with the lock, design and bench checks of ``signoff/ahe_eco.toml`` and the mutants of release 1.1's new logic
+   * - ``9bf7a4a``
+     - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 to 1.2)
+     - exit 0 in 89 minutes (28, 29 and 32), release 1.2's routed DEF byte for byte that of ``l10_respin_eco_margin``
+   * - ``9bf7a4a``
+     - ``.ci/run``
+     - passed in 7.0 minutes, with release 1.2's flow through placement, its floorplan and spare rules, the clustered-spares case and its early sign-off
+   * - ``1deb802``
+     - ``.ci/run``
+     - passed in 9.7 minutes, with the lock, design and bench checks of ``signoff/ahe_metal.toml`` and the mutants of release 1.3's new logic, beside the project's own checks of the ECO layout
+   * - ``e452b4c``
+     - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 to 1.3)
+     - exit 2 after 117 minutes: SIGNOFF PASS with the ``record`` check for all four releases, release 1.2's routed DEF byte for byte that of ``l10_respin_eco_margin`` and release 1.3's that of the working build, every own check passed but the views check of release 1.3 (``l10_metal.rst``, Clean build). The project's own checks of the working build ran beside it for its first minutes
+
+Each sign-off in these runs gave SIGNOFF PASS, and from ``a64168c`` on each ``record`` check against ``signoff.csv`` passed. Every ``make signoff`` also ran the proof of each routed netlist against its RTL, the own checks and their self-tests, the views check with its bad views and the power runs of each release. The cell count of 35,178 that the README once gave as logic cells is the synthesized netlist's, and sign-off reads 35,111 logic cells on the layout of release 1.0.

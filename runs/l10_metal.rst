@@ -1,5 +1,5 @@
 TEX_DEFER by metal alone (``l10_texdefer_metal``, release 1.3)
-=============================================================
+==============================================================
 
 Release 1.3 adds ``CTRL`` bit 1, ``TEX_DEFER``, with which software stops new texel fetches: while it is set, a ``TEX`` is unsupported and its warp ends with the defer verdict (interface specification, Texel deferral). The change is made in metal alone on the routed layout of release 1.2 (``l10_respin_eco_margin``), with its spare cells, as the plan's section on release 1.3 describes. The RTL, model and bench of release 1.2 stay as they are. ``eco/texdefer_rtl.patch`` and ``eco/texdefer_tb.patch`` go on top of release 1.1's two patches, and ``make metal-src`` applies all four to a copy in ``build/metal/src``.
 
@@ -99,11 +99,11 @@ Of the 32 nets, 31 are the cone's: 14 new nets, 15 nets of release 1.2 that gain
    * - clock skew, sign-off
      - none
      - 63.9 ps
-     - 63.1 ps
+     - 63.8 ps
    * - wire length
      - none
      - 418,353 um
-     - 418,776 um
+     - 418,775 um
 
 The worst paths of the block are those of release 1.2. The table below times the changed paths with sign-off's constraints, corners and parasitics of each layout, in a timing session of the project's own: the decode keeps over 100 ps of setup and hold, the register's data over 60 ps of hold and the scan hop 19.5 ps.
 
@@ -117,60 +117,60 @@ The worst paths of the block are those of release 1.2. The table below times the
    * - ``instr[28]`` through the reserved-bit input (``spare_6_0_andor0`` A1 in 1.3)
      - setup, SS
      - +287.0 ps
-     - +209.5 ps
+     - +217.7 ps
    * - ``OP != TEX`` decode, worst path through its driver
      - setup, SS
      - +206.5 ps
-     - +194.7 ps
+     - +196.0 ps
    * - ``TEX_DEFER`` into the decode (``spare_6_0_andor0`` B2)
      - setup, SS
      - none
-     - +221.4 ps
+     - +227.3 ps
    * - ``instr[28]`` through the reserved-bit input
      - hold, FF
      - +122.0 ps
-     - +155.0 ps
+     - +151.3 ps
    * - ``TEX_DEFER`` into the decode
      - hold, FF
      - none
-     - +110.2 ps
+     - +107.5 ps
    * - ``TEX_DEFER`` data (``spare_4_0_flop0`` D)
      - hold, FF
      - none
-     - +66.4 ps
+     - +64.7 ps
    * - scan hop ``w_data[5]`` to ``w_data[4]`` (to and from the spare flop in 1.3), shift mode
      - hold, FF
      - +16.9 ps
-     - +19.5 and +41.1 ps
+     - +19.5 and +39.3 ps
    * - ``axi_rdata[1]`` data, worst path
      - hold, FF
      - +22.9 ps
-     - +68.5 ps
+     - +70.0 ps
    * - whole block, sign-off
      - setup SS and hold FF
      - +58.4 and +11.9 ps
      - +58.4 and +11.9 ps
 
-The whole ``signoff run signoff/ahe_metal.toml --record`` took 15 minutes with eight jobs (excerpt; the notes of the other checks are left out):
+The whole ``signoff run signoff/ahe_metal.toml --record`` first ran in the working build, on a layout whose ECO script still held the other nets dont-touch and routed with the router's own layer option, and wrote the ``ahe_metal`` rows of ``runs/signoff.csv``. The figures above are those of the layout that the committed script writes, from the ``--release`` run in a fresh clone of commit ``e452b4c`` with an empty home, whose routed DEF equalled the working build's. That run took 12 minutes with eight jobs (excerpt; the notes of the other checks are left out):
 
 ::
 
    signoff 1.6d: ahe_metal (block, asap7); logs in build/signoff/metal
-   PASS  frozen       9 of 9 items passed, 123 s
-   PASS  slack        36 of 36 items passed, 146 s
-   PASS  equiv        6 of 6 items passed, 198 s
-   PASS  lvs          7 of 7 items passed, 199 s
-   PASS  bench        16 of 16 items passed, 504 s
-   PASS  gatesim      24 of 24 items passed, 724 s
-   PASS  drc          3 of 3 items passed, 741 s
-   PASS  mutants      2 of 2 items passed, 804 s
-   PASS  ir           2 of 2 items passed, 837 s
-   PASS  rtl          7 of 7 items passed, 872 s
+   PASS  frozen       9 of 9 items passed, 97 s
+   PASS  slack        36 of 36 items passed, 122 s
+   PASS  lvs          7 of 7 items passed, 169 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  bench        16 of 16 items passed, 444 s
+   PASS  gatesim      24 of 24 items passed, 538 s
+   PASS  drc          3 of 3 items passed, 546 s
+   PASS  mutants      2 of 2 items passed, 624 s
+   PASS  ir           2 of 2 items passed, 661 s
+   PASS  rtl          7 of 7 items passed, 700 s
            note: not a full proof: 392 of 28508 compare points rest on 20000 random cycles ...
    PASS  goals        11 of 11 items passed, 0 s
-   SIGNOFF PASS ahe_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ahe_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The record run wrote the ``ahe_metal`` rows of ``runs/signoff.csv``.
 
 .. list-table:: Own checks on the ECO layout
    :header-rows: 1
@@ -191,3 +191,14 @@ The record run wrote the ``ahe_metal`` rows of ``runs/signoff.csv``.
      - pass, as above
    * - mutants of the new logic
      - 16 of 16 killed at each of bench seeds 1 to 4, and both equivalent rewrites reported as survivors
+   * - views read back, held to release 1.0's abstract
+     - fail: every view present, the LEF's size and 457 signal pins equal to release 1.0's, the port slacks of the Liberty views within their tolerance, but the shift-mode setup slack at SS read 6,272.5 ps from the views against sign-off's 6,275.0 ps, over the 2.0 ps tolerance
+
+Clean build
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of commit ``e452b4c`` with an empty home and exited 2 after 117 minutes. It gave SIGNOFF PASS with the ``record`` check for each of the four releases, release 1.2's routed DEF was byte for byte that of ``l10_respin_eco_margin``, and every own check of every release passed but one, the views check of release 1.3::
+
+   CHECK views_timing FAIL shift slow setup 6272.5 ps against sign-off 6275.0 ps (limit 2.0 ps of sign-off's in build/signoff/metal/report.json)
+
+The worst shift-mode path runs from ``ctl_rst_n`` through the read-back's long wires into ``axi_rdata[1]``, and the delays along it are the same in both timers. The gap lies in the port budget's reference, from which the data arrival counts. The shift SDC counts the input budget from the register nearest the mean arrival of the scan clock (``at_mean_arrival``). The view's SDC is resolved in one session with both corners loaded, where the register nearest the mean at both is ``g_pair[4].u_pair.w_addr[4]``, at 323.2 ps at SS. Sign-off times one corner at a time and picks ``u_ctl.w_data[31]``, at 320.6 ps at SS. The spare flop's one more sink moved the mean enough to change sign-off's pick, and on release 1.2 the two picks lay 0.6 ps apart. Release 1.3 is therefore not declared. Resolving each mode's SDC once for each corner, in sessions of their own, would follow sign-off's pick, and was not done.
