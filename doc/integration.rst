@@ -85,12 +85,12 @@ Views
      - ``ahe_slow.spef``, ``ahe_fast.spef``
      - parasitics of every routed net
    * - SDC
-     - ``ahe_func.sdc``, ``ahe_shift.sdc``
-     - the constraints of each mode, resolved on the routed layout
+     - ``ahe_func_slow.sdc``, ``ahe_func_fast.sdc``, ``ahe_shift_slow.sdc``, ``ahe_shift_fast.sdc``
+     - the constraints of each mode at each corner, resolved on the routed layout
 
-The SDC files of the views stand alone and are the only constraints to be handed over. The files in ``constraints/`` source a helper of the sign-off installation that sets each port budget against the register nearest the mean clock arrival, and they cannot be read without it. ``make views`` reads them on the routed layout with both corners loaded and writes what the timer then holds. Each port budget names its reference register (``-reference_pin``), and no file is sourced. The SDC files name registers inside the block, so they belong with the netlist and SPEF of the same run.
+The SDC files of the views stand alone and are the only constraints to be handed over. The files in ``constraints/`` source a helper of the sign-off installation that sets each port budget against the register nearest the mean clock arrival, and they cannot be read without it. ``make views`` reads them on the routed layout, one corner alone in each session as sign-off times it, and writes what the timer then holds, one file per mode and corner. Each port budget names its reference register (``-reference_pin``), and no file is sourced. The reference register may differ between corners, since the mean clock arrival does, so each corner's timing takes its own file. The SDC files name registers inside the block, so they belong with the netlist and SPEF of the same run.
 
-Each Liberty view is written in a session with its own corner alone loaded, from ``constraints/ahe_views.sdc``, which sets no port driver, so that no driver's delay is counted into the arcs. The views hold the block's own derates (5% on cells and nets, 10% on the macros) in their setup and hold checks, and give clock-to-output delays without derate. A level above must apply its usual cell-delay derate to the ``ahe`` cell and no check derate. The Liberty views hold ``scan_en`` at 0. Shift mode is timed with the netlist, the SPEF and ``ahe_shift.sdc``.
+Each Liberty view is written in a session with its own corner alone loaded, from ``constraints/ahe_views.sdc``, which sets no port driver, so that no driver's delay is counted into the arcs. The views hold the block's own derates (5% on cells and nets, 10% on the macros) in their setup and hold checks, and give clock-to-output delays without derate. A level above must apply its usual cell-delay derate to the ``ahe`` cell and no check derate. The Liberty views hold ``scan_en`` at 0. Shift mode is timed with the netlist, the SPEF and ``ahe_shift_slow.sdc`` or ``ahe_shift_fast.sdc``.
 
 The SPEF is extracted by the open extractor with the kit's cut resistances, as in sign-off. ASAP7 has one set of extraction rules, so the two SPEF files are the same.
 

@@ -219,19 +219,19 @@ macro-views: $(SIGNOFF_MACRO_FILES)
 gds final: macro-views
 
 # hand-off views: abstract, netlist, and per corner the timing model and the
-# parasitics, each corner in a session of its own, and the resolved constraints
-# per mode
+# parasitics, and the resolved constraints of each mode, each corner in a
+# session of its own
 VIEW_BUILD ?= $(FLOW_BUILD)
 VIEW_FINAL ?= $(FINAL)
 VIEWS = $(VIEW_BUILD)/views
 VIEW_LOGS = $(VIEW_BUILD)/logs
 VIEW_THREADS = 4
 VIEW_LAYOUT = $(LAYOUT_CMD) -threads $(VIEW_THREADS)
-VIEW_EXTRACT = openroad -no_splash -exit -threads $(VIEW_THREADS)
+VIEW_OPEN = openroad -no_splash -exit -threads $(VIEW_THREADS)
 VIEW_ENV = VIEW_DB=$(VIEW_FINAL)/ahe.odb PLATFORM_DIR=$(PLATFORM_HOME)
 VIEW_FILES = $(VIEWS)/ahe.gds $(VIEWS)/ahe.lef $(VIEWS)/ahe.v \
   $(foreach corner,slow fast,$(VIEWS)/ahe_$(corner).lib $(VIEWS)/ahe_$(corner).spef) \
-  $(foreach mode,func shift,$(VIEWS)/ahe_$(mode).sdc)
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/ahe_$(mode)_$(corner).sdc))
 
 # The kit's clock gates make the clock arc depend on the enables, and the timer
 # then passes no edge through a gate whose test enable is held at 1, which
@@ -251,7 +251,7 @@ $(VIEW_GATE_LIBERTY)/%.lib: $(LIBERTY_DIR)/%.lib
 # parasitics, as in sign-off
 $(VIEWS)/ahe_slow.spef: $(VIEW_FINAL)/ahe.def flow/view_parasitics.tcl
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
-	VIEW_DEF=$< VIEW_SPEF=$@ PLATFORM_DIR=$(PLATFORM_HOME) $(VIEW_EXTRACT) flow/view_parasitics.tcl > $(VIEW_LOGS)/view_parasitics.log 2>&1 \
+	VIEW_DEF=$< VIEW_SPEF=$@ PLATFORM_DIR=$(PLATFORM_HOME) $(VIEW_OPEN) flow/view_parasitics.tcl > $(VIEW_LOGS)/view_parasitics.log 2>&1 \
 	  || { tail -10 $(VIEW_LOGS)/view_parasitics.log; exit 1; }
 
 $(VIEWS)/ahe_fast.spef: $(VIEWS)/ahe_slow.spef
@@ -272,11 +272,18 @@ $(VIEWS)/ahe_fast.lib: $(VIEWS)/ahe_fast.spef flow/view_corner.tcl $(SDC_FILES) 
 	$(VIEW_ENV) VIEW_LIB_FILES='$(VIEW_FAST_LIB_FILES)' VIEW_CORNER=fast VIEW_SDC=constraints/ahe_views.sdc VIEW_SPEF=$< VIEW_OUT=$@ \
 	  $(VIEW_LAYOUT) flow/view_corner.tcl > $(VIEW_LOGS)/view_fast.log 2>&1 || { tail -10 $(VIEW_LOGS)/view_fast.log; exit 1; }
 
-$(VIEWS)/ahe_%.sdc: constraints/ahe_%.sdc $(VIEWS)/ahe_slow.spef flow/view_mode.tcl $(SDC_FILES) $(VIEW_SLOW_LIB_FILES) $(VIEW_FAST_LIB_FILES)
-	$(VIEW_ENV) VIEW_SLOW_LIB_FILES='$(VIEW_SLOW_LIB_FILES)' VIEW_FAST_LIB_FILES='$(VIEW_FAST_LIB_FILES)' VIEW_SDC=$< \
-	  VIEW_SPEF=$(VIEWS)/ahe_slow.spef VIEW_OUT=$@ $(VIEW_LAYOUT) flow/view_mode.tcl > $(VIEW_LOGS)/view_$*.log 2>&1 \
-	  || { tail -10 $(VIEW_LOGS)/view_$*.log; exit 1; }
-	@! grep -n '^ *source\b' $@ || { echo "$@ still sources a file"; exit 1; }
+# constraints of one mode at one corner, in the open timer, which sign-off
+# uses; with both corners in one session the port budgets' reference register
+# is picked from the two corners' arrivals together, not at each corner alone
+define view_mode_rule
+$$(VIEWS)/ahe_%_$(1).sdc: constraints/ahe_%.sdc $$(VIEWS)/ahe_$(1).spef flow/view_mode.tcl $$(SDC_FILES) $$(VIEW_$(2)_LIB_FILES)
+	VIEW_DEF=$$(VIEW_FINAL)/ahe.def PLATFORM_DIR=$$(PLATFORM_HOME) VIEW_LIB_FILES='$$(VIEW_$(2)_LIB_FILES)' VIEW_SDC=$$< \
+	  VIEW_SPEF=$$(VIEWS)/ahe_$(1).spef VIEW_OUT=$$@ $$(VIEW_OPEN) flow/view_mode.tcl > $$(VIEW_LOGS)/view_$$*_$(1).log 2>&1 \
+	  || { tail -10 $$(VIEW_LOGS)/view_$$*_$(1).log; exit 1; }
+	@! grep -n '^ *source\b' $$@ || { echo "$$@ still sources a file"; exit 1; }
+endef
+$(eval $(call view_mode_rule,slow,SLOW))
+$(eval $(call view_mode_rule,fast,FAST))
 
 $(VIEWS)/ahe.gds: $(VIEW_FINAL)/ahe.gds
 	@mkdir -p $(VIEWS)
@@ -310,9 +317,9 @@ views-check-bad:
 	@rm -rf $(VIEWS_BAD)
 	@for case in $(VIEWS_BAD_CASES); do mkdir -p $(VIEWS_BAD)/$$case; \
 	  for view in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS))/$$view $(VIEWS_BAD)/$$case/$$view; done; done
-	@rm $(VIEWS_BAD)/gds/ahe.gds $(VIEWS_BAD)/sdc/ahe_func.sdc $(VIEWS_BAD)/lef/ahe.lef
+	@rm $(VIEWS_BAD)/gds/ahe.gds $(VIEWS_BAD)/sdc/ahe_func_slow.sdc $(VIEWS_BAD)/lef/ahe.lef
 	ln -s $(PLATFORM_HOME)/gds/asap7sc7p5t_28_R_220121a.gds $(VIEWS_BAD)/gds/ahe.gds
-	{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS)/ahe_func.sdc; } > $(VIEWS_BAD)/sdc/ahe_func.sdc
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS)/ahe_func_slow.sdc; } > $(VIEWS_BAD)/sdc/ahe_func_slow.sdc
 	awk '/^ *SIZE/ { width = $$2 } /^ *PIN hit_valid$$/ { moving = 1 } moving && /^ *RECT/ { west = $$2; $$2 = width - $$4; $$4 = width - west; moving = 0 } { print }' \
 	  $(VIEWS)/ahe.lef > $(VIEWS_BAD)/lef/ahe.lef
 	@! cmp -s $(VIEWS)/ahe.lef $(VIEWS_BAD)/lef/ahe.lef

@@ -202,3 +202,5 @@ Clean build
    CHECK views_timing FAIL shift slow setup 6272.5 ps against sign-off 6275.0 ps (limit 2.0 ps of sign-off's in build/signoff/metal/report.json)
 
 The worst shift-mode path runs from ``ctl_rst_n`` through the read-back's long wires into ``axi_rdata[1]``, and the delays along it are the same in both timers. The gap lies in the port budget's reference, from which the data arrival counts. The shift SDC counts the input budget from the register nearest the mean arrival of the scan clock (``at_mean_arrival``). The view's SDC is resolved in one session with both corners loaded, where the register nearest the mean at both is ``g_pair[4].u_pair.w_addr[4]``, at 323.2 ps at SS. Sign-off times one corner at a time and picks ``u_ctl.w_data[31]``, at 320.6 ps at SS. The spare flop's one more sink moved the mean enough to change sign-off's pick, and on release 1.2 the two picks lay 0.6 ps apart. Release 1.3 is therefore not declared. Resolving each mode's SDC once for each corner, in sessions of their own, would follow sign-off's pick, and was not done.
+
+After that run the mode SDC files were written once for each mode and corner (``runs/views.rst``, Mode constraints per corner, in the open timer). With its corner alone, the layout tool's timer still counted the shift-mode budgets at SS from ``g_pair[4].u_pair.g_lane[1].u_lane.e3_value[3]`` and read 6,273.1 ps, and on release 1.2 it now missed by 2.1 ps. The open timer, which sign-off uses, picked ``u_ctl.w_data[31]`` from the same inputs, so it now writes the mode files. In the working build the views of release 1.3 then read 6,275.0 ps against sign-off's 6,275.0 ps, and the views check and its bad cases passed on all four releases.

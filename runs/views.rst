@@ -179,6 +179,56 @@ The first views of ``l10_scan_by_leaf`` kept the GDS of the build before it, bec
 
 ``make views`` took about a minute on ``l10_scan_by_leaf``, and ``make views-check`` about three and a half minutes, with two sessions of two threads at a time.
 
+Mode constraints per corner, in the open timer
+----------------------------------------------
+
+The mode SDC files were written with both corners in one session of the layout tool. Each port budget then counted from the register nearest the mean clock arrival at both corners at once, while sign-off resolves the same files in one session of the open timer for each mode and corner. In the fresh clone of ``e452b4c`` the views of release 1.3 (``l10_texdefer_metal``) missed sign-off's shift-mode setup slack at SS by 2.5 ps, over the 2.0 ps tolerance, and ``make signoff`` failed on it (``runs/l10_metal.rst``).
+
+The first change wrote one file per mode and corner, each in a session of the layout tool with its corner alone. That was not enough: on release 1.3 the shift-mode file at SS still counted from ``g_pair[4].u_pair.g_lane[1].u_lane.e3_value[3]``, where sign-off's own constraints as read (``timing/shift/SS/effective.sdc`` of its report folder) count from ``u_ctl.w_data[31]``, and release 1.2 now missed by 2.1 ps. The open timer, given the same routed DEF, SPEF, libraries and SDC, picked ``u_ctl.w_data[31]``, as sign-off does; the layout tool reading the DEF instead of its own database still picked the other register. The two registers lie 0.03 ps apart in the open timer's arrivals (300.21 and 300.18 ps against a mean of 300.35 ps at SS), so a small difference between the two timers' clock arrivals turns the pick. The mode files are therefore written by the open timer from the routed DEF, one session for each mode and corner: ``ahe_func_slow.sdc``, ``ahe_func_fast.sdc``, ``ahe_shift_slow.sdc`` and ``ahe_shift_fast.sdc``. The views check reads each corner's timing with its own file.
+
+Every reference register of the new files, two per functional file and one per shift file, is sign-off's, in all four releases. Against a sign-off run of slack alone on each layout (``signoff run CONFIG --only slack -j 4``), with the tolerance left at 2.0 ps:
+
+.. list-table:: Slack read back from the views against sign-off (ps): layout tool per corner (trial) / open timer per corner (now) / sign-off
+   :header-rows: 1
+
+   * - Mode and corner, setup
+     - ``l10_scan_by_leaf`` (1.0)
+     - ``l10_decerr_eco`` (1.1)
+     - ``l10_respin_eco_margin`` (1.2)
+     - ``l10_texdefer_metal`` (1.3)
+   * - func, SS
+     - 44.3 / 44.3 / 44.3
+     - 44.9 / 44.2 / 44.2
+     - 58.4 / 58.4 / 58.4
+     - 58.4 / 58.4 / 58.4
+   * - func, FF
+     - 238.0 / 237.4 / 237.4
+     - 237.6 / 237.5 / 237.5
+     - 238.3 / 238.4 / 238.4
+     - 238.6 / 238.5 / 238.5
+   * - shift, SS
+     - 6,368.4 / 6,367.9 / 6,367.9
+     - 6,368.2 / 6,367.2 / 6,367.2
+     - **6,359.4** / 6,357.3 / 6,357.3
+     - 6,273.1 / 6,275.0 / 6,275.0
+   * - shift, FF
+     - 6,629.9 / 6,630.1 / 6,630.1
+     - 6,627.4 / 6,627.4 / 6,627.4
+     - 6,607.3 / 6,606.8 / 6,606.8
+     - 6,566.5 / 6,566.4 / 6,566.4
+
+Hold agreed to 0.1 ps in every case (1.0: 31.3 at SS and 13.7 at FF; 1.1: 31.1 and 13.7; 1.2: 26.2 and 11.9; 1.3: 25.8 and 11.9). The bold figure failed the check. ``make views-check views-check-bad`` then passed on all four releases, with the SDC bad case now on ``ahe_func_slow.sdc``::
+
+   CHECK views_sdc func slow PASS no outside file (limit the file alone)
+   CHECK views_sdc func fast PASS no outside file (limit the file alone)
+   CHECK views_sdc shift slow PASS no outside file (limit the file alone)
+   CHECK views_sdc shift fast PASS no outside file (limit the file alone)
+   CHECK views_timing PASS 8 slacks within the tolerance (limit 2.0 ps of sign-off's in build/signoff/metal_slack_v/report.json)
+   CHECK views_liberty PASS 48 port slacks agree (limit the Liberty view's slack at the pins 1.0 ps better to 15.0 ps worse than the netlist's)
+   views check rejected every bad view, as it must
+
+The Liberty views, the abstract and the netlist are still written by the layout tool; their figures did not change. The functional reference register of ``ctl_clk`` at FF on release 1.3 is the spare flop that holds ``TEX_DEFER`` (``spare_4_0_flop0``), as in sign-off.
+
 Failed and not checked
 ----------------------
 

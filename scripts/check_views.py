@@ -30,7 +30,8 @@ JOBS = 2
 MODES = ("func", "shift")
 CORNERS = {"slow": "SS", "fast": "FF"}
 VIEW_FILES = ["ahe.gds", "ahe.lef", "ahe.v", "ahe_slow.lib", "ahe_fast.lib",
-              "ahe_slow.spef", "ahe_fast.spef", "ahe_func.sdc", "ahe_shift.sdc"]
+              "ahe_slow.spef", "ahe_fast.spef", "ahe_func_slow.sdc", "ahe_func_fast.sdc",
+              "ahe_shift_slow.sdc", "ahe_shift_fast.sdc"]
 
 # pin sides of the floorplan; the corner pins sit on the south edge within
 # CORNER_UM of the west edge
@@ -146,14 +147,14 @@ result("views_gds", names == ["ahe"] and box.left == 0 and box.bottom == 0
 stop_if_failed()
 
 # constraints that stand alone
-for mode in MODES:
+for mode, corner in ((mode, corner) for mode in MODES for corner in CORNERS):
     outside = []
-    for line_number, line in enumerate((views / f"ahe_{mode}.sdc").read_text().splitlines(), 1):
+    for line_number, line in enumerate((views / f"ahe_{mode}_{corner}.sdc").read_text().splitlines(), 1):
         words = line.split()
         if words and (words[0] in ("source", "read_sdc", "include", "package", "proc")
                       or re.search(r"/opt/|\.tcl\b", line)):
             outside.append(f"line {line_number}: {line.strip()[:60]}")
-    result(f"views_sdc {mode}", not outside, "; ".join(outside[:2]) or "no outside file",
+    result(f"views_sdc {mode} {corner}", not outside, "; ".join(outside[:2]) or "no outside file",
            "the file alone")
 stop_if_failed()
 

@@ -125,7 +125,7 @@ if {$step eq "timing"} {
   read_verilog $views/ahe.v
   link_design ahe
   read_spef $views/ahe_$corner.spef
-  read_sdc $views/ahe_$mode.sdc
+  read_sdc $views/ahe_${mode}_$corner.sdc
   report_parasitic_annotation
   report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
@@ -143,7 +143,7 @@ if {$step eq "timing"} {
 # derates apply to both sessions, and the macro derates to the netlist alone.
 if {$step eq "ports"} {
   set source $::env(VIEWS_SOURCE)
-  set sdc $views/ahe_func.sdc
+  set sdc $views/ahe_func_$corner.sdc
   if {$source eq "netlist"} {
     read_verilog $views/ahe.v
     link_design ahe
