@@ -22,14 +22,14 @@ The SPEF came from the layout tool's own extractor, which read setup at SS 9.3 p
 
 The kit's clock gates make the clock arc depend on the enables, and OpenSTA passes no edge through a gate whose test enable is held at 1. With the kit's libraries, shift mode at SS read 9,390.2 ps of setup slack and 237.6 ps of hold slack, against sign-off's 6,417.5 and 14.2 ps. ``make views`` now writes copies of the sequential libraries without that condition into ``gate_liberty/``, and the views are made and read with them. The integration notes tell the user to do the same.
 
-The SDC files were written before the parasitics were read, with the slow corner alone. They are now written after the SPEF is read, with both corners loaded, so that each port budget counts from the register nearest the mean arrival at both corners. That moved setup in shift mode at SS from 0.6 ps under sign-off's to 0.5 ps over it, since sign-off picks its register at each corner alone, which one file cannot do. With both corners loaded, the writer named the slow library of the port driver, and a session of the fast corner stopped on it:
+The SDC files were written before the parasitics were read, with the slow corner alone. They were then written after the SPEF is read, with both corners loaded, so that each port budget counts from the register nearest the mean arrival at both corners. That moved setup in shift mode at SS from 0.6 ps under sign-off's to 0.5 ps over it, since sign-off picks its register at each corner alone, which one file cannot do. With both corners loaded, the writer named the slow library of the port driver, and a session of the fast corner stopped on it:
 
 ::
 
    [ERROR STA-0115] library 'asap7sc7p5t_INVBUF_LVT_SS_nldm_211120' not found.
    Error: ahe_func.sdc, 1082 STA-0115
 
-The rule now drops the library name from ``set_driving_cell``, so that each corner takes its own driver.
+The rule then dropped the library name from ``set_driving_cell``, so that each corner took its own driver. The files are now written for each corner alone in the open timer, which writes no library name there (Mode constraints per corner, in the open timer).
 
 .. list-table:: Slack read back from the netlist, SPEF and SDC of the views of ``l10_regions_released`` (ps), against sign-off
    :header-rows: 1
