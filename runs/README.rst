@@ -347,5 +347,11 @@ Each release was built and signed off by ``make signoff SIGNOFF_ARGS=--release``
    * - ``e452b4c``
      - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 to 1.3)
      - exit 2 after 117 minutes: SIGNOFF PASS with the ``record`` check for all four releases, release 1.2's routed DEF byte for byte that of ``l10_respin_eco_margin`` and release 1.3's that of the working build, every own check passed but the views check of release 1.3 (``l10_metal.rst``, Clean build). The project's own checks of the working build ran beside it for its first minutes
+   * - ``3438c3f``
+     - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 to 1.3)
+     - exit 0 in 104 minutes, beside a continuous-integration run for its first 7 minutes: SIGNOFF PASS with the ``record`` check for all four releases, release 1.2's routed DEF byte for byte that of ``l10_respin_eco_margin`` and release 1.3's that of the working build, every own check passed, the views now with per-corner SDC files from the open timer (``views.rst``, ``l10_metal.rst``). Release 1.3 is declared on it
+   * - ``3438c3f``
+     - ``.ci/run``
+     - passed in 7.2 minutes, beside the sign-off run above
 
 Each sign-off in these runs gave SIGNOFF PASS, and from ``a64168c`` on each ``record`` check against ``signoff.csv`` passed. Every ``make signoff`` also ran the proof of each routed netlist against its RTL, the own checks and their self-tests, the views check with its bad views and the power runs of each release. The cell count of 35,178 that the README once gave as logic cells is the synthesized netlist's, and sign-off reads 35,111 logic cells on the layout of release 1.0.

@@ -192,7 +192,7 @@ The whole ``signoff run signoff/ahe_metal.toml --record`` first ran in the worki
    * - mutants of the new logic
      - 16 of 16 killed at each of bench seeds 1 to 4, and both equivalent rewrites reported as survivors
    * - views read back, held to release 1.0's abstract
-     - fail: every view present, the LEF's size and 457 signal pins equal to release 1.0's, the port slacks of the Liberty views within their tolerance, but the shift-mode setup slack at SS read 6,272.5 ps from the views against sign-off's 6,275.0 ps, over the 2.0 ps tolerance
+     - pass in the fresh clone of ``3438c3f``: every view present, the LEF's size and 457 signal pins equal to release 1.0's, the port slacks of the Liberty views within their tolerance, and the eight slacks of the netlist, SPEF and per-corner SDC equal to sign-off's (shift-mode setup at SS 6,275.0 ps against 6,275.0 ps). In the fresh clone of ``e452b4c``, with one SDC per mode resolved at both corners at once, it read 6,272.5 ps against 6,275.0 ps and failed (Clean build)
 
 Clean build
 -----------
@@ -204,3 +204,14 @@ Clean build
 The worst shift-mode path runs from ``ctl_rst_n`` through the read-back's long wires into ``axi_rdata[1]``, and the delays along it are the same in both timers. The gap lies in the port budget's reference, from which the data arrival counts. The shift SDC counts the input budget from the register nearest the mean arrival of the scan clock (``at_mean_arrival``). The view's SDC is resolved in one session with both corners loaded, where the register nearest the mean at both is ``g_pair[4].u_pair.w_addr[4]``, at 323.2 ps at SS. Sign-off times one corner at a time and picks ``u_ctl.w_data[31]``, at 320.6 ps at SS. The spare flop's one more sink moved the mean enough to change sign-off's pick, and on release 1.2 the two picks lay 0.6 ps apart. Release 1.3 is therefore not declared. Resolving each mode's SDC once for each corner, in sessions of their own, would follow sign-off's pick, and was not done.
 
 After that run the mode SDC files were written once for each mode and corner (``runs/views.rst``, Mode constraints per corner, in the open timer). With its corner alone, the layout tool's timer still counted the shift-mode budgets at SS from ``g_pair[4].u_pair.g_lane[1].u_lane.e3_value[3]`` and read 6,273.1 ps, and on release 1.2 it now missed by 2.1 ps. The open timer, which sign-off uses, picked ``u_ctl.w_data[31]`` from the same inputs, so it now writes the mode files. In the working build the views of release 1.3 then read 6,275.0 ps against sign-off's 6,275.0 ps, and the views check and its bad cases passed on all four releases.
+
+``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``3438c3f`` with an empty home and exited 0 after 104 minutes, beside a continuous-integration run for its first 7 minutes. Each of the four releases gave SIGNOFF PASS with its ``record`` check, release 1.2's routed DEF was byte for byte that of ``l10_respin_eco_margin`` (``ea60cacf…``) and release 1.3's that of the working build (``3747ecfb…``), and every own check of every release passed, with each self-test's bad case failing; the proof of release 1.3's routed netlist against the patched RTL ended EQUIVALENT with exit 0. The lines of release 1.3::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ahe_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   CHECK eco_mutants PASS 16 of 16 killed at seeds 1, 2, 3, 4 (limit every mutant killed)
+   pass 32 spare sets, 32 planned
+   VIEWS timing shift slow setup 6275.0 against 6275.0
+   CHECK views_timing PASS 8 slacks within the tolerance (limit 2.0 ps of sign-off's in build/signoff/metal/report.json)
+
+Release 1.3 is declared on this run.
