@@ -3,6 +3,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/respin.mk
 include flow/metal.mk
+include flow/l8.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/logic_eco.mk
