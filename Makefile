@@ -13,10 +13,10 @@ include scripts/eco_mutants.mk
 .DEFAULT_GOAL := all
 
 # every result from the committed files: release 1.0 and its hand-off views,
-# the ECO of release 1.1 and its views, the new layout of release 1.2, and the
-# metal-only ECO of release 1.3 on it
+# the ECO of release 1.1 and its views, the new layout of release 1.2, the
+# metal-only ECO of release 1.3 on it, and the 8-lane derivative of release 1.4
 .PHONY: all release-1.0 release-1.1
-all: release-1.0 release-1.1 release-1.2 release-1.3
+all: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
 
 release-1.0: gds views
 
@@ -35,7 +35,7 @@ ci-signoff:
 ci-early: ci-flow macro-views
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ahe_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-ci: ci-signoff ci-early equiv check-reset-x check-idle-selects ci-eco eco-mutants ci-respin ci-metal
+ci: ci-signoff ci-early equiv check-reset-x check-idle-selects ci-eco eco-mutants ci-respin ci-metal ci-l8
 
 # the whole sign-off of release 1.0, then the proof of the routed netlist
 # against the RTL, the own checks on it, the hand-off views read back and the
@@ -52,6 +52,7 @@ signoff:
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory respin-signoff || status=1; \
 	  $(MAKE) --no-print-directory metal-signoff || status=1; \
+	  $(MAKE) --no-print-directory l8-signoff || status=1; \
 	  exit $$status
 
 signoff-1.0: gds views macro-views

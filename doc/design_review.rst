@@ -237,3 +237,53 @@ The interface specification's texel deferral and the plan's section on release 1
      - medium
      - The specification says that the bit stops new fetches, that queued requests still leave and their returns are still owed, and that software which must take the L1 away also clears ``ENABLE`` and waits for ``BUSY`` to clear.
      - bench test ``texdefer`` (the bit set while ``tex_req_ready`` holds queued requests, which still leave, and no request after ``BUSY`` reads 0)
+
+Release 1.4
+-----------
+
+The plan's section on the 8-lane derivative was read before its first layout by a reviewer with no part in writing it, against the requirements, the derivative's sign-off configuration and locked limits, and the flow scripts that it names. The reading recomputed the outline, columns, macro positions, pin spans, bumps, strap positions, spare grid and chain lengths from the scripts and the macro views, ran no tool, and stopped at six findings and one note. Each was fixed in the plan, the flow settings or the checks, and each names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The section said that the east column is fed from 45 um away, which is only the x distance to the bump column at x = 120 um. The staging macros lie 54 to 76 um from the nearest VDD bump and the north-east corner 89 um, against 43 um for release 1.2's worst VDD point; six bumps carry about 12% more current each than release 1.2's eight, and the last VDD straps of M8 and M9 do not fit the core. A resistive-sheet model puts the worst lateral drop at about 1.6 times release 1.2's, 1.7 to 1.9% against the goal of 2.16%.
+     - medium
+     - The plan gives the distances, the current a bump and the straps that do not fit, and keeps the bump origin of the plan, which chip integration holds. The drop is read by sign-off on the routed layout and mapped by region on the derivative's die.
+     - sign-off's ``ir`` check and the ``ir_drop_pct`` goal, the drop map of the routed layout
+   * - D2
+     - The flow settings planned 24 spare sets, but the grid of 9 by 4 points with four dropped gives 32, and the floorplan check compares the count exactly, so continuous integration would fail at its first run.
+     - medium
+     - ``SPARE_SETS`` is 32, set before the first layout, and the plan gives the dropped and moved points.
+     - the floorplan check in continuous integration (``make ci-l8``) and on the routed layout (``make l8-check-spares``)
+   * - D3
+     - The clock-tree goals of 335 and 70 ps were wired in as the check's limits. The shorter trunk saves about 6 ps, which gives about 338 ps, so the check would fail with the specification's 350 ps met; release 1.2's skew by the check was 75 ps, not 74.
+     - medium
+     - The check holds the specification's limits of 350 and 80 ps and reports the part's goals beside them, met or missed. The plan gives the expected insertion and the check's skew of release 1.2.
+     - the project's clock-tree check on the routed layout (``make checks`` with the derivative's settings), its ``goal clock_tree`` line
+   * - D4
+     - The section gave average pin pitches, but the pin placer packs the texel pins at two M4 tracks, so the cluster may press against the top of its window, 2.4 um under the lower staging macro.
+     - low
+     - The plan describes the packing and the window, and names the area of the global route to read and the minimum pin distance held ready as the fix.
+     - the congestion of the global route at placement and before detailed routing, the floorplan check's pin sides
+   * - D5
+     - ``scripts/drop_map.py`` takes release 1.0's die by default, so on the derivative its north row and east column would lie off the die.
+     - low
+     - The derivative's drop map is made with its own die size.
+     - the drop map in the derivative's run record
+   * - D6
+     - The farthest free point lies 19.1 um from a spare set, above the east microcode bank, only 0.9 um inside the 20 um reach.
+     - low
+     - Kept: the spare script is release 1.2's and is left as it is, so that release 1.2 still builds the same layout, and the margin is stated in the plan.
+     - the floorplan check on the placed layout and ``make l8-check-spares`` on the routed layout
+   * - D7
+     - Note: the halos of a microcode bank and the nearest context stack overlap in the 2 um corner between them, and pair 1's region is split by the west bank.
+     - low
+     - The plan cites the 8-lane layout of the lane-count trial, which had the same 3 um channel and routed with no overflow, and names the global-route cells to read.
+     - the global route's overflow and congestion at that corner

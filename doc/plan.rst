@@ -539,7 +539,7 @@ Release 1.4: the 8-lane derivative
 
 Release 1.4 is a second part, ``ahe_l8``: the function of release 1.3 at eight lanes, with the 12 macros of the first plan (two microcode ``fakeram_256x64``, eight context ``fakeregfile_64x64`` for four lane pairs and two staging ``fakeregfile_64x64``), laid out from synthesis on an outline of its own. Release 1.3's 10-lane layout stays as it is. The derivative's sources are release 1.3's: a copy of ``rtl/`` with the patches of releases 1.1 and 1.3 and ``eco/lanes8_rtl.patch``, which sets the default of the top's ``LANES`` to 8. The top's default carries the lane count rather than an override at the instance, because sign-off elaborates the top with its defaults, and the gate-level runs replace the RTL with a netlist that has no parameter to override. ``rtl/`` and ``tb/`` stay as they are, and the bench reads the lane count from the ``LANES`` register. The flow is release 1.2's in its own folder, ``build/l8`` (``make release-1.4``), with the floorplan, pins and macro placement of release 1.0, which place everything by query from the core box and the netlist's pair count.
 
-**Outline.** The floorplan sizes the core from the scan netlist, each plain flop counted at its scan twin's area, at 53% and 1.6:1, with the 1.08 um die margin of release 1.0. The first synthesis of the derivative gives 29,730 cells, 4,501 um\ :sup:`2` of standard cells and 5,034 um\ :sup:`2` with scan, and the 12 macros take 3,745 um\ :sup:`2`. The core is then about 162.8 by 101.7 um and the die about 165.0 by 103.9 um, 17,140 um\ :sup:`2` against the specification's 17,600. The floorplan check holds the utilization of the floorplan's scan netlist to 53.0 +/- 0.5% and the aspect to 1.6 within 1%.
+**Outline.** The floorplan sizes the core from the scan netlist, each plain flop counted at its scan twin's area, at 53% and 1.6:1, with the 1.08 um die margin of release 1.0. The first synthesis of the derivative gives 29,730 cells, 4,501 um\ :sup:`2` of standard cells and 5,034 um\ :sup:`2` with scan, and the 12 macros take 3,745 um\ :sup:`2`. The core is then about 162.8 by 101.7 um and the die about 165.0 by 103.9 um, 17,140 um\ :sup:`2` against the specification's 17,600. The die's ratio is then 1.588, 0.8% from 1.6, since the margin adds the same 2.16 um to both sides. The outline check holds the utilization of the floorplan's scan netlist to 53.0 +/- 0.5% and the die's ratio to 1.6 within 1%, and the floorplan check holds the core's aspect and the placed utilization as for the 10-lane block.
 
 ::
 
@@ -553,19 +553,19 @@ Release 1.4 is a second part, ``ahe_l8``: the function of release 1.3 at eight l
    +---------+-----------------------------------+---------+
     clock corner (SW)          AXI4-Lite (south)
 
-**Floorplan.** The column plan is release 1.0's: a west column of 8% of the core width for the intake and verdict port, an east column of 16% for the texel port, and four lane-pair columns of equal width between them, each about 30.9 um wide. Each pair's two context macros stand stacked against the north edge on the east side of its column, pins facing west to the pair's lanes, and a placement region holds the pair's cells in its column through global placement, with 2 um channels between the regions. The microcode banks stand on the south edge, flush with it, one west of pair 1's context stack and one east of pair 2's, the west one mirrored, pin edges facing the sequencer and the control unit between them. On a core about 101.7 um tall the banks' tops (42 um) lie 3.2 um below the feet of the context stacks (45.2 um), and each bank's inner corner stands 2 um beside the nearest stack's, a narrower gap than on the 10-lane core, which the global route is judged at. The staging macros stand stacked in the north-east corner, pins facing west to the texel port. No macro lies within 20 um of the south-west corner.
+**Floorplan.** The column plan is release 1.0's: a west column of 8% of the core width for the intake and verdict port, an east column of 16% for the texel port, and four lane-pair columns of equal width between them, each about 30.9 um wide. Each pair's two context macros stand stacked against the north edge on the east side of its column, pins facing west to the pair's lanes, and a placement region holds the pair's cells in its column through global placement, with 2 um channels between the regions. The microcode banks stand on the south edge, flush with it, one west of pair 1's context stack and one east of pair 2's, the west one mirrored, pin edges facing the sequencer and the control unit between them. On a core about 101.7 um tall the banks' tops (42 um) lie 3.25 um below the feet of the context stacks (45.25 um), and each bank's inner corner stands 2 um beside the nearest stack's. The two macros' 2 um halos overlap in that corner, so no cell stands there, and pair 1's region is split by the west bank into a large part above it and a small part beside it. The 8-lane layout of the lane-count trial had the same 3 um channel and routed with no overflow (run ``l8_gds``); the M6 cells of the global route at that corner (x 62 to 68 um, y 42 to 47 um) are read before detailed routing. The staging macros stand stacked in the north-east corner, pins facing west to the texel port. No macro lies within 20 um of the south-west corner.
 
-**Pins.** The pins keep their sides: the traversal links on the west edge, the texel links on the east edge, AXI4-Lite on the south edge between the microcode banks, and clocks, resets and scan pins within 20 um of the south-west corner. At 1.6:1 the west and east edges are the shorter ones, about 104 um. The 174 traversal-link pins spread over the whole west edge, about 0.6 um apart on M4. The 148 texel-link pins stand on the east edge below the staging stack with 4 um to spare, a span of about 43 um, so they lie about 0.29 um apart, six M4 tracks, against 0.35 um on release 1.2's 52 um span. The placer spreads them, and the global route is judged at their mouth before detailed routing. The 114 AXI pins take the span between the microcode banks, about 39 um.
+**Pins.** The pins keep their sides: the traversal links on the west edge, the texel links on the east edge, AXI4-Lite on the south edge between the microcode banks, and clocks, resets and scan pins within 20 um of the south-west corner. At 1.6:1 the west and east edges are the shorter ones, about 104 um. The 174 traversal-link pins spread over the whole west edge, about 0.6 um apart on M4. The 148 texel-link pins stand on the east edge below the staging stack, in a window that ends 4 um below its foot, about 43 um long against 52 um on release 1.2. On average that is 0.29 um a pin, but the pin placer packs them at two M4 tracks (0.096 um) where it can, as on release 1.0's pins, which release 1.2 keeps, so the cluster may press against the top of the window, 2.4 um under the stack's foot and 0.4 um under its halo. The global route is judged at their mouth (x 150 to 165 um, y 30 to 46 um) before detailed routing, and a minimum pin distance of 0.288 um is the fix held ready if it runs hot there. The 114 AXI pins take the span between the microcode banks, about 39 um.
 
-**Clock trunk and pair gates.** The core clock enters in the south-west corner, passes the root gate there, and runs on a trunk of BUFx12f SLVT repeaters to the four pair gates, the texel-port gate and the other unit gates, as in release 1.2. The farthest sinks are the staging macros and the texel port in the north-east corner, about 165 + 104 um of Manhattan distance from the clock pins against 178 + 112 um on release 1.2, so the trunk is about 20 um shorter on each axis. Release 1.2's latest register saw the clock at 344 ps with 74 ps of skew. The derivative aims for 335 ps and 70 ps by the project's clock-tree check, 15 and 10 ps under its limits of 350 and 80 ps. The trunk repeaters with at most four loads are made BUFx12f and every tree buffer SLVT, as in release 1.2; the pair gates keep the ``ICGx4`` SLVT cell of the trunk gates, and the macros' clock pins hang on their bank gates through drivers of their own.
+**Clock trunk and pair gates.** The core clock enters in the south-west corner, passes the root gate there, and runs on a trunk of BUFx12f SLVT repeaters to the four pair gates, the texel-port gate and the other unit gates, as in release 1.2. The farthest sinks are the staging macros and the texel port in the north-east corner, about 165 + 104 um of Manhattan distance from the clock pins against 178 + 112 um on release 1.2, so the trunk is 13 um shorter in x and 8 um in y. At the trunk's 0.27 ps/um that saves about 6 ps, so the derivative's latest register is expected near 338 ps where release 1.2's saw the clock at 344 ps, with 74 ps of skew (75 ps by the project's check on the routed layout). The derivative aims for 335 ps and 70 ps, 15 and 10 ps under the specification's limits of 350 and 80 ps. The project's clock-tree check holds the limits and reports the goals beside them, so that a goal missed by a few ps stays visible without failing the check; the goals ask for about 3 ps more than the shorter trunk gives, from fewer pair gates on the trunk and shorter branches. The trunk repeaters with at most four loads are made BUFx12f and every tree buffer SLVT, as in release 1.2; the pair gates keep the ``ICGx4`` SLVT cell of the trunk gates, and the macros' clock pins hang on their bank gates through drivers of their own.
 
-**Power grid and bumps.** The grid is release 1.2's: 2.0 um straps on M8 and M9, a VSS and a VDD strap side by side every 6 um, placed from the bump lines of the 48 um grid whose first bump stands 24 um from the die's south-west corner. On a die of about 165 by 104 um the bumps that lie on the die with their whole 16 um pad are those at x = 24, 72 and 120 um and y = 24 and 72 um, three VDD bumps, at (24, 24), (120, 24) and (72, 72), and three VSS bumps, at (72, 24), (24, 72) and (120, 72). Each feeds the M9 strap of its net beside its bump line at five points over the pad, the same strap positions as release 1.2's, since the straps are placed from the die corner. The bumps at x = 168 um that release 1.2 had fall off the die, so the east column is fed from 45 um away, about as far as release 1.2's north row from its bump rows. The goal is 2.16% of drop on each rail, and the drop is mapped by region with ``scripts/drop_map.py``.
+**Power grid and bumps.** The grid is release 1.2's: 2.0 um straps on M8 and M9, a VSS and a VDD strap side by side every 6 um, placed from the bump lines of the 48 um grid whose first bump stands 24 um from the die's south-west corner. On a die of about 165 by 104 um the bumps that lie on the die with their whole 16 um pad are those at x = 24, 72 and 120 um and y = 24 and 72 um, three VDD bumps, at (24, 24), (120, 24) and (72, 72), and three VSS bumps, at (72, 24), (24, 72) and (120, 72). Each feeds the M9 strap of its net beside its bump line at five points over the pad, the same strap positions as release 1.2's, since the straps are placed from the die corner. The bumps at x = 168 um that release 1.2 had fall off the die, so the east column has no bump column of its own. The staging macros lie 54 to 76 um from the nearest VDD bump, (120, 24), and the north-east corner 89 um, where release 1.2's worst VDD point, the context macro of pair 0, lay 43 um from its bump. Six bumps carry the derivative's current, against eight for release 1.2's, about 12% more a bump. The last strap pairs do not fit: the VDD strap of the M8 pair at y = 102.5 um and of the M9 pair at x = 162.5 um would end past the core, so the grid generator leaves them out or cuts them, which takes metal from the same corner. A simple resistive-sheet model of M8 and M9 puts the worst lateral VDD drop in the north-east corner at about 1.6 times release 1.2's, about 1.7 to 1.9% against the goal of 2.16% on each rail. The bump grid's origin stays at 24 um from the die's corner, as the plan fixes it for chip integration. The drop is mapped by region with ``scripts/drop_map.py``, given the derivative's die.
 
-**Spare sets.** The spare sets follow release 1.2's rules: a grid of points at most 19.6 by 27.5 um apart, a point on a macro moved up to 4 um clear of its halo or dropped, every set complete, and every flop within 20 um of a complete set. On a core of about 162.8 by 101.7 um the grid has 9 by 4 points, 18.1 by 25.4 um apart. The number of sets after the drops is set in the flow settings from the first placement, and the floorplan check holds it.
+**Spare sets.** The spare sets follow release 1.2's rules: a grid of points at most 19.6 by 27.5 um apart, a point on a macro moved up to 4 um clear of its halo or dropped, every set complete, and every flop within 20 um of a complete set. On a core of about 162.8 by 101.7 um the grid has 9 by 4 points, 18.1 by 25.4 um apart. Four points fall on macros with no free spot within 4 um, two on pair 2's context stack and two on the east microcode bank, and twelve move by 0.65 to 3.14 um, which leaves 32 sets, the number that the flow settings hold the floorplan check to. The farthest free point then lies 19.1 um from a set, at (118.6, 45.6) um above the east bank, so the 20 um reach holds with 0.9 um to spare, against 1.7 um on release 1.2's routed layout. The spare script is release 1.2's and stays unchanged, so that release 1.2 builds the same layout as before.
 
-**Scan chains.** Eight chains in eight vertical stripes of equal count, stitched by location after global placement and reordered by clock leaf after the tree, as in release 1.2. With about 7,300 flops each chain holds about 913, and the floorplan check holds every chain within 1% of the mean.
+**Scan chains.** Eight chains in eight vertical stripes of equal count, stitched by location after global placement and reordered by clock leaf after the tree, as in release 1.2. With 7,303 flops each chain holds 912 or 913, and the floorplan check holds every chain within 1% of the mean.
 
-**Port budgets.** The locked limits of the derivative give the same port budgets as release 1.2: 500 ps on the traversal links, 640 ps on the texel links and 940 ps on AXI4-Lite, counted from the mean clock arrival at the registers. The texel queue's slices for the lanes' 24 operand bits sit beside the verdict queue in the west column as in release 1.2, so the texel request bits [55:32] cross the die on their output path, about 150 um on the derivative against 165 um on release 1.2, where the hand-off views gave them 185 ps of setup slack.
+**Port budgets.** The locked limits of the derivative give the same port budgets as release 1.2: 500 ps on the traversal links, 640 ps on the texel links and 940 ps on AXI4-Lite, counted from the mean clock arrival at the registers. The texel queue's slices for the lanes' 24 operand bits sit beside the verdict queue in the west column as in release 1.2, so the texel request bits [55:32] cross the die on their output path, about 155 um on the derivative against 165 um on release 1.2, where the hand-off views gave them 185 ps of setup slack.
 
 **Goals.** Setup at SS at least +30 ps and hold at FF at least +10 ps in both modes, IR drop at most 2.16% on each rail, and from the locked limits eight lanes read by the bench, at most 3.0 cycles a hit in the full-load run measured at eight lanes, and a die of at most 17,600 um\ :sup:`2`. The cells are reported with taps and as logic against the plan's 50,000 estimate, and the SLVT share, the gated flops and the hold and repair buffers per thousand cells beside release 1.2's.
 

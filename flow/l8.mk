@@ -59,14 +59,15 @@ l8-check-spares:
 	@echo "spare check rejected the resized spare gate, as it must"
 
 # the whole sign-off of the derivative, then the proof of its routed netlist
-# against the patched RTL, the own checks and their self-test at its own
-# limits, the spare rules, the views read back, and the power runs
+# against the patched RTL, the own checks and their self-test with its outline
+# tolerance and clock-tree goals, the spare rules, the views read back, and the
+# power runs
 L8_SIGNOFF_CONFIG = signoff/ahe_l8.toml
 L8_SIGNOFF_OUT = build/signoff/l8
 L8_CHECKS = CHECK_BUILD=$(L8_BUILD)/checks CHECK_FLOORPLAN_DEF=$(L8_BUILD)/ahe_floorplan.def \
   CHECK_PLACED_DEF=$(L8_FINAL)/ahe.def CHECK_CTS_DEF=$(L8_FINAL)/ahe.def CHECK_ROUTED_DEF=$(L8_FINAL)/ahe.def \
   CHECK_RTL_LIST=$(L8_RTL_LIST) CHECK_BENCH_LIST=$(L8_BENCH_LIST) CHECK_LIMITS=signoff/ahe_l8.limits.toml \
-  CHECK_UTILIZATION_TOLERANCE=0.5 CHECK_INSERTION_LIMIT=335 CHECK_SKEW_LIMIT=70
+  CHECK_UTILIZATION_TOLERANCE=0.5 CHECK_TREE_GOALS='CHECK_INSERTION_GOAL=335 CHECK_SKEW_GOAL=70'
 L8_VIEWS = VIEW_BUILD=$(L8_BUILD) VIEW_FINAL=$(L8_FINAL)
 
 .PHONY: l8-signoff
@@ -84,11 +85,13 @@ l8-signoff: release-1.4
 	  exit $$status
 
 # continuous integration of the derivative: lock, design and bench, the flow
-# through placement with its checks and floorplan rules, and the early sign-off
+# through placement with its checks and floorplan rules, the outline of its
+# scan netlist, and the early sign-off
 .PHONY: ci-l8
 ci-l8: l8-src macro-views
 	signoff run $(L8_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/ci_l8
 	$(L8_MAKE) ci-flow
+	$(MAKE) --no-print-directory check-outline $(L8_CHECKS)
 	signoff run $(L8_SIGNOFF_CONFIG) --early $(L8_BUILD)/ahe_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early_l8
 
 # the layout picture of the derivative, beside release 1.2's

@@ -51,5 +51,11 @@ foreach clock {core_clk ctl_clk} {
   set worst_insertion [expr {max($worst_insertion, $insertion)}]
   set worst_skew [expr {max($worst_skew, $skew)}]
 }
+# a part's own goals, reported beside the limits without deciding the check
+if {[info exists ::env(CHECK_INSERTION_GOAL)] && [info exists ::env(CHECK_SKEW_GOAL)]} {
+  set goals_met [expr {$worst_insertion <= $::env(CHECK_INSERTION_GOAL) && $worst_skew <= $::env(CHECK_SKEW_GOAL)}]
+  puts [format "goal clock_tree %s: insertion %.1f ps against %s ps, skew %.1f ps against %s ps" \
+    [expr {$goals_met ? "met" : "missed"}] $worst_insertion $::env(CHECK_INSERTION_GOAL) $worst_skew $::env(CHECK_SKEW_GOAL)]
+}
 check_result clock_tree [expr {$worst_insertion <= $insertion_limit && $worst_skew <= $skew_limit}] \
   [format "insertion %.0f ps, skew %.0f ps, %s" $worst_insertion $worst_skew $parasitics] "350 ps, 80 ps"

@@ -18,7 +18,14 @@ CHECK_ROUTED_NETLIST ?= $(CHECK_BUILD)/netlist/routed.v
 CHECK_RTL_LIST ?= rtl/ahe.f
 CHECK_BENCH_LIST ?= tb/ahe_tb.f
 
-CHECK_ENV = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_MACROS='$(CHECK_MACROS)' CHECK_SPEF=$(CHECK_SPEF)
+# a part's limits file, the outline's tolerance, and clock-tree goals that
+# are reported beside the limits
+CHECK_LIMITS ?= signoff/ahe.limits.toml
+CHECK_UTILIZATION_TOLERANCE ?= 1.0
+CHECK_TREE_GOALS ?=
+
+CHECK_ENV = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_MACROS='$(CHECK_MACROS)' CHECK_SPEF=$(CHECK_SPEF) \
+  CHECK_UTILIZATION_TOLERANCE=$(CHECK_UTILIZATION_TOLERANCE) $(CHECK_TREE_GOALS)
 CHECK_LAYOUT = openroad -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_CELL_MODELS = $(CHECK_BUILD)/cells/asap7_cells.v
 CHECK_MACRO_MODELS = $(foreach macro,$(CHECK_MACROS),models/$(macro).v)
@@ -131,7 +138,7 @@ $(CHECK_POWER)/%.saif: $(CHECK_POWER)/files.f $(CHECK_ROUTED_NETLIST) $(CHECK_BE
 	mv $@.new $@
 
 check-power-ratios: $(foreach run,$(CHECK_POWER_RUNS),$(CHECK_POWER)/$(run).saif)
-	@set -o pipefail; $(CHECK_ENV) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_LIMITS=signoff/ahe.limits.toml \
+	@set -o pipefail; $(CHECK_ENV) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_LIMITS=$(CHECK_LIMITS) \
 	  CHECK_SAIFS='$+' $(CHECK_LAYOUT) scripts/check_power_ratios.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1212'
 
 # power breakdown of the final layout for the run record, in a folder of its own

@@ -56,14 +56,13 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 # Each bump of the 48 um grid (first at 24, 24 um, VDD where column and row
 # add up to an even number) feeds the M9 strap of its net beside the bump line,
-# taken at five points over the 16 um pad. The points follow the die of the
-# 10-lane floorplan, 178.2 x 112.2 um.
+# taken at five points over the 16 um pad. On the derivative's die of about
+# 165 x 104 um the bumps whose pads lie on the die stand at x = 24, 72 and
+# 120 um and y = 24 and 72 um.
 sources.VDD = [["M9", 25.3, 16.0], ["M9", 25.3, 20.0], ["M9", 25.3, 24.0], ["M9", 25.3, 28.0], ["M9", 25.3, 32.0],
                ["M9", 121.3, 16.0], ["M9", 121.3, 20.0], ["M9", 121.3, 24.0], ["M9", 121.3, 28.0], ["M9", 121.3, 32.0],
-               ["M9", 73.3, 64.0], ["M9", 73.3, 68.0], ["M9", 73.3, 72.0], ["M9", 73.3, 76.0], ["M9", 73.3, 80.0],
-               ["M9", 169.3, 64.0], ["M9", 169.3, 68.0], ["M9", 169.3, 72.0], ["M9", 169.3, 76.0], ["M9", 169.3, 80.0]]
+               ["M9", 73.3, 64.0], ["M9", 73.3, 68.0], ["M9", 73.3, 72.0], ["M9", 73.3, 76.0], ["M9", 73.3, 80.0]]
 sources.VSS = [["M9", 70.7, 16.0], ["M9", 70.7, 20.0], ["M9", 70.7, 24.0], ["M9", 70.7, 28.0], ["M9", 70.7, 32.0],
-               ["M9", 166.7, 16.0], ["M9", 166.7, 20.0], ["M9", 166.7, 24.0], ["M9", 166.7, 28.0], ["M9", 166.7, 32.0],
                ["M9", 22.7, 64.0], ["M9", 22.7, 68.0], ["M9", 22.7, 72.0], ["M9", 22.7, 76.0], ["M9", 22.7, 80.0],
                ["M9", 118.7, 64.0], ["M9", 118.7, 68.0], ["M9", 118.7, 72.0], ["M9", 118.7, 76.0], ["M9", 118.7, 80.0]]
 

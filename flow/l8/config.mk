@@ -12,7 +12,7 @@ export PDN_TCL = $(RESPIN_DIR)/pdn.tcl
 # placement
 export PRE_DETAIL_PLACE_TCL = $(RESPIN_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(RESPIN_DIR)/place_post.tcl
-export SPARE_SETS = 24
+export SPARE_SETS = 32
 export SPARE_REACH = 20
 
 # clock tree
