@@ -9,7 +9,7 @@ L8_BENCH_LIST = $(L8_SRC_BUILD)/src/tb/ahe_tb.f
 
 L8_FLOORPLAN_SCRIPTS = flow/l8/config.mk flow/respin/pdn.tcl
 L8_PLACE_SCRIPTS = flow/respin/spares.tcl flow/respin/place_post.tcl
-L8_CTS_SCRIPTS = flow/respin/cts_post.tcl
+L8_CTS_SCRIPTS = flow/respin/cts_post.tcl flow/l8/cts_post.tcl
 
 # the last hold repair keeps the tree step's margin, as in release 1.2
 L8_ECO_HOLD_MARGIN = 15

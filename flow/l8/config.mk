@@ -16,4 +16,4 @@ export SPARE_SETS = 32
 export SPARE_REACH = 20
 
 # clock tree
-export POST_CTS_TCL = $(RESPIN_DIR)/cts_post.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/l8/cts_post.tcl
