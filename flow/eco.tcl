@@ -45,6 +45,10 @@ proc violations {} {
 
 read_spef -corner slow $::env(FLOW_SPEF)
 read_spef -corner fast $::env(FLOW_SPEF)
+# constraints that a part adds for the repair alone
+if {[info exists ::env(ECO_REPAIR_TCL)]} {
+  source $::env(ECO_REPAIR_TCL)
+}
 lassign [violations] hold slews capacitances
 set gap [expr {[mean_arrival core_clk] - [mean_arrival ctl_clk]}]
 puts [format "eco: before, hold %.1f ps, %d slew and %d capacitance violations, control tree %.1f ps from the core tree" \

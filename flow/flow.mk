@@ -47,7 +47,7 @@ PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl $(FLOW_PLACE_EXTRA)
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl $(FLOW_CTS_EXTRA)
 GROUTE_SCRIPTS =
 ROUTE_SCRIPTS = $(ROUTE_READY_SCRIPT)
-ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl $(ECO_REPAIR_TCL)
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -154,6 +154,7 @@ route: $(FLOW_BUILD)/ahe_route.odb
 # engineering changes on the routed database
 FILL_CELLS = $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_HOLD_MARGIN ?= 0
+ECO_REPAIR_TCL ?=
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/route.stamp $(ECO_SCRIPTS),$(ECO_HOLD_MARGIN))
 
@@ -168,7 +169,7 @@ $(FLOW_BUILD)/ahe_eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/ahe_route.odb
 	  $(EXTRACT_CMD) flow/extract.tcl > $(FLOW_LOGS)/extract_route.log 2>&1 || { tail -5 $(FLOW_LOGS)/extract_route.log; exit 1; }
 	FLOW_SPEF=$(FLOW_BUILD)/ahe_route.spef FLOW_DB=$(FLOW_BUILD)/ahe_route.odb FLOW_SDC=$(FLOW_BUILD)/ahe_route.sdc FLOW_OUT=$@ FLOW_DIR=$(CURDIR)/flow \
 	  PLATFORM_DIR=$(PLATFORM_HOME) SLOW_LIB_FILES='$(CI_SLOW_LIB_FILES)' FAST_LIB_FILES='$(CI_FAST_LIB_FILES)' \
-	  DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS='$(FILL_CELLS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS='$(FILL_CELLS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(if $(ECO_REPAIR_TCL),ECO_REPAIR_TCL=$(CURDIR)/$(ECO_REPAIR_TCL)) \
 	  $(LAYOUT_CMD) -threads $(FLOW_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 \
 	  || { grep -E 'ERROR|^eco' $(FLOW_LOGS)/eco.log | tail -20; exit 1; }
 	grep '^eco' $(FLOW_LOGS)/eco.log

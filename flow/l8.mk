@@ -11,11 +11,14 @@ L8_FLOORPLAN_SCRIPTS = flow/l8/config.mk flow/respin/pdn.tcl
 L8_PLACE_SCRIPTS = flow/respin/spares.tcl flow/respin/place_post.tcl
 L8_CTS_SCRIPTS = flow/respin/cts_post.tcl flow/l8/cts_post.tcl
 
-# the last hold repair keeps the tree step's margin, as in release 1.2
+# the last hold repair keeps the tree step's margin, as in release 1.2, and
+# also holds the control unit's inputs against the core tree's reference
+# register, as shift mode times them
 L8_ECO_HOLD_MARGIN = 15
+L8_ECO_REPAIR = flow/l8/eco_shift_inputs.tcl
 L8_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(L8_BUILD) FLOW_CONFIG=flow/l8/config.mk \
   RTL_LIST=$(L8_RTL_LIST) FLOW_FLOORPLAN_EXTRA='$(L8_FLOORPLAN_SCRIPTS)' FLOW_PLACE_EXTRA='$(L8_PLACE_SCRIPTS)' \
-  FLOW_CTS_EXTRA='$(L8_CTS_SCRIPTS)' ECO_HOLD_MARGIN=$(L8_ECO_HOLD_MARGIN)
+  FLOW_CTS_EXTRA='$(L8_CTS_SCRIPTS)' ECO_HOLD_MARGIN=$(L8_ECO_HOLD_MARGIN) ECO_REPAIR_TCL=$(L8_ECO_REPAIR)
 
 .PHONY: l8-src l8-synth l8-floorplan l8-place l8-cts l8-groute release-1.4
 l8-src:

@@ -15,7 +15,7 @@ KINDS = [
     ("clock tree buffers", lambda leaf, master: leaf.startswith(("clkbuf_", "clkload", "clone_clk", "cts_"))),
     ("hold buffers", lambda leaf, master: leaf.startswith("hold")),
     ("repair buffers", lambda leaf, master: leaf.startswith(("rebuffer", "load_slew", "split", "wire", "max_length"))),
-    ("port buffers", lambda leaf, master: leaf.startswith(("input", "output")) and master.startswith("BUF")),
+    ("port buffers", lambda leaf, master: leaf.startswith(("input", "output", "port_out_buffer")) and master.startswith("BUF")),
 ]
 
 

@@ -57,10 +57,37 @@ dict for {net_name pins} $early_pins {
 }
 puts "root leaves: [dict size $early_pins] leaves, $root_delays delay cells"
 
-if {$root_delays} {
-  detailed_placement
-  estimate_parasitics -placement
-  repair_timing_helper
-  detailed_placement
-  check_placement -verbose
+# output drivers at the pins
+# Where an output's last driver stands far from its pin, the hand-off view's
+# table of that output runs from the wire's own load, and its interpolation to
+# the pin load read the slack of tex_req_data[40] 1.1 ps better than the
+# netlist, with 23 fF of wire behind the pin. Each output whose driver lies
+# more than 15 um from its pin gets a buffer 2 um inside the pin, held against
+# removal by the repairs, so that the pin's own load is a short wire.
+set edge_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  set driver [driver_inst $net]
+  if {$driver eq ""} continue
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {double([$pin_box xCenter]) / $dbu}]
+  set pin_y [expr {double([$pin_box yCenter]) / $dbu}]
+  set driver_box [$driver getBBox]
+  set distance [expr {abs(double([$driver_box xCenter]) / $dbu - $pin_x) + abs(double([$driver_box yCenter]) / $dbu - $pin_y)}]
+  if {$distance <= 15.0} continue
+  set die [$block getDieArea]
+  set x [expr {min(max($pin_x, double([$die xMin]) / $dbu + 2.0), double([$die xMax]) / $dbu - 2.0)}]
+  set y [expr {min(max($pin_y, double([$die yMin]) / $dbu + 2.0), double([$die yMax]) / $dbu - 2.0)}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name port_out_buffer -net_name port_out_net
+  incr edge_buffers
 }
+set_dont_touch [get_cells -quiet port_out_buffer*]
+puts "output drivers: $edge_buffers buffers placed at their pins"
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
