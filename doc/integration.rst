@@ -29,12 +29,18 @@ Releases
      - ``l10_texdefer_metal``, a change of metal alone on the routed layout of 1.2
      - ``DECERR``, ``TEX_DEFER``
      - ``make release-1.3``, in ``build/metal/views/``
+   * - 1.4
+     - ``l8_derivative_shift_inputs``, the 8-lane derivative ``ahe_l8``, a part of its own on its own die
+     - ``DECERR``, ``TEX_DEFER``
+     - ``make release-1.4``, in ``build/l8/views/``
 
 Release 1.1 carries one change. A read or write of an unmapped address completes with ``DECERR``, so that a driver can tell a hole in the address map from a refused access, which still answers ``SLVERR``. The interface specification gives the response of every access (AXI4-Lite registers). The ECO keeps the outline, the pins and their order, the power grid, the clock tree and the place of every cell of release 1.0. It adds 49 cells and removes 2, all in the control unit's response logic and the busy signal that it reads, and reroutes 138 nets. Sign-off found the outline, the pins and their order unchanged, and its worst slacks of release 1.1 differ from those of 1.0 by less than 1 ps (``runs/eco_decerr.rst``). The figures below are of release 1.0 and hold for release 1.1 unless a figure of ``l10_decerr_eco`` is given beside them.
 
 Release 1.2 has the function of release 1.1 in a new layout with the die, every signal pin and the pin order of release 1.0, so its abstract can replace 1.0's in place. Its supply straps on M9 are wider and twice as many (Supplies), its placement, clock tree and routing are new, and it carries 32 sets of spare cells for metal-only fixes. The figures in the rest of these notes are of release 1.0. The main figures of release 1.2 are below, and its Liberty views, written by ``make release-1.2``, give its port timing. A level above must take its clock arrivals from those views, since they differ from release 1.0's. Its scan chains have the same lengths, 1,103 or 1,104 flops, but another order, which the stitch report of its own flow (``scan_chains.txt`` among the reports in ``build/respin``) gives.
 
 Release 1.3 adds ``TEX_DEFER``, ``CTRL`` bit 1, with which software stops new texel fetches (interface specification, Texel deferral). It changes only wires on M1 to M7 and the vias between them: every cell, tap and filler of release 1.2 keeps its place and size, and the supply straps and their vias on V7 to M9 are unchanged, so release 1.2's LEF, pins and grid serve release 1.3 as they are. Fourteen spare cells of the sets ``spare_4_0`` and ``spare_6_0`` now carry logic, and 30 complete sets are left for a later fix. The spare flop that holds the bit is a sink of the control clock and sits on scan chain 4, as its 724th flop, between ``u_ctl.w_data[5]`` and ``u_ctl.w_data[4]``, so the chain order of release 1.2 changes at that hop alone. Release 1.3's Liberty views give its port timing.
+
+Release 1.4 is a second part, the 8-lane derivative ``ahe_l8``, with release 1.3's function and registers, eight lanes (the ``LANES`` register reads 8) and 12 macros. It is not a replacement for the 10-lane block: its die, pins, grid, clock arrivals and scan chains are its own, and the section on the derivative below gives them. Its hand-off views, written by ``make release-1.4``, give its port timing.
 
 .. list-table:: Release 1.2 against release 1.0 (sign-off)
    :header-rows: 1
@@ -205,6 +211,100 @@ Bumps stand on a 48 um grid over the block whose first bump is 24 um from the lo
      - VSS
      - VDD
      - VSS
+
+The 8-lane derivative
+---------------------
+
+``ahe_l8`` is a block of class BLOCK, 164.954 by 103.906 um (17,139.7 um\ :sup:`2`), with its origin at the lower-left corner, built by ``make release-1.4`` from the layout ``l8_derivative_shift_inputs`` (``runs/l8_derivative.rst``). Its pins keep the sides of the 10-lane block on a shorter west and east edge, and every signal pin is a 0.024 by 0.084 um shape on the edge, as on the 10-lane block. The pin placer packs the texel pins toward the top of their window below the staging macros. Each output whose driver stands more than 15 um from its pin is driven by a buffer 2 um inside the pin.
+
+.. list-table:: Pins (LEF of ``l8_derivative_shift_inputs``)
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``hit_*``
+     - 146
+     - west
+     - M4
+     - y = 1.26 to 95.34
+   * - ``vrd_*``
+     - 28
+     - west
+     - M4
+     - y = 1.74 to 81.90
+   * - ``tex_req_*``
+     - 74
+     - east
+     - M4
+     - y = 0.88 to 43.88
+   * - ``tex_rsp_*``
+     - 74
+     - east
+     - M4
+     - y = 6.16 to 43.02
+   * - ``axi_*``
+     - 114
+     - south
+     - M5
+     - x = 66.54 to 105.61
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - south
+     - M5
+     - x = 5.87 to 19.60
+   * - ``ctl_rst_n``, ``core_rst_n``
+     - 2
+     - south
+     - M5
+     - x = 19.69 and 19.88
+   * - ``ctl_clk``, ``core_clk``
+     - 2
+     - south
+     - M5
+     - x = 19.79 and 19.98
+
+``VDD`` and ``VSS`` are block pins on M9 alone, 27 straps of each net, 2.0 um wide, from y = 1.071 to 102.609 um: VSS at x = 4.5 + 6 k and VDD at x = 7.5 + 6 k, k = 0 to 26, the pattern of release 1.2 from the same die corner. M8 carries straps of the same pattern from west to east inside the block. The bumps follow the same 48 um grid from 24 um off the lower-left corner, and six of them lie on the die with their whole 16 um pad:
+
+.. list-table:: Bumps over the derivative
+   :header-rows: 1
+
+   * - Row
+     - x = 24 um
+     - x = 72 um
+     - x = 120 um
+   * - y = 72 um
+     - VSS
+     - VDD
+     - VSS
+   * - y = 24 um
+     - VDD
+     - VSS
+     - VDD
+
+The east column, beyond x = 120 um, has no bump of its own, and the worst static drop lies in the north-east corner at the staging macros: 1.99% on VDD and 1.72% on VSS at full load (sign-off, estimates on the macros' typical views and specified power), within the limit of 2.4% and the derivative's goal of 2.16%. A unit that places the derivative with a denser or shifted bump array should feed that corner first.
+
+.. list-table:: The derivative (sign-off of ``l8_derivative_shift_inputs``)
+   :header-rows: 1
+
+   * - Figure
+     - ``ahe_l8``
+   * - mean clock arrival at SS, ``core_clk`` and ``ctl_clk``
+     - 283 and 295 ps
+   * - port skew at SS, ``core_clk``
+     - 20.9 ps
+   * - worst setup at SS, worst hold at FF (``func``, ``shift``)
+     - +62.3 ps, +10.9 and +11.2 ps
+   * - static drop at full load, VDD and VSS
+     - 1.99% and 1.72%
+   * - power at full load, TT
+     - 28.87 mW
+   * - scan chains
+     - eight, of 912 or 913 flops, in the order of its own flow (``scan_chains.txt`` among the reports in ``build/l8``)
+   * - throughput at full load, eight lanes
+     - 2.898 cycles a hit
 
 Clocks
 ------

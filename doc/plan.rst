@@ -284,7 +284,7 @@ A hop from one flop's ``QN`` to the next flop's ``SI`` has no logic, and at the 
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle at 53% utilization of standard cells and macros. The plan's first estimate is 5,300 um\ :sup:`2` of standard cells (about 5,000 scan flops at 0.33 um\ :sup:`2` and 45,000 other cells at 0.08 um\ :sup:`2`) and 3,745 um\ :sup:`2` of macros (two 16.72 x 42.0 um microcode macros and ten 8.36 x 28.0 um register files). That gave a first core of 17,070 um\ :sup:`2`, about 165 by 103 um, at 8 lanes. The flow sizes the core from the scan netlist itself. At 10 lanes the swapped scan netlist holds 6,046 um\ :sup:`2` of standard cells and the 14 macros 4,213 um\ :sup:`2`, so the core is 175.8 by 109.9 um (19,321 um\ :sup:`2`) and the die, with its 1.1 um margin, 178.0 by 112.1 um (19,955 um\ :sup:`2`). Taps, the clock tree and repair raise the placed utilization to 57.8% (run ``l10_scan_by_leaf``).
+The core is a 1.6:1 rectangle at 53% utilization of standard cells and macros. The plan's first estimate is 5,300 um\ :sup:`2` of standard cells (about 5,000 scan flops at 0.33 um\ :sup:`2` and 45,000 other cells at 0.08 um\ :sup:`2`) and 3,745 um\ :sup:`2` of macros (two 16.72 x 42.0 um microcode macros and ten 8.36 x 28.0 um register files). That gave a first core of 17,070 um\ :sup:`2`, about 165 by 103 um, at 8 lanes. The 8-lane derivative of release 1.4 measured less: its swapped scan netlist holds 5,034 um\ :sup:`2` of standard cells, so its core is 162.8 by 101.5 um and its die 165.0 by 103.9 um (17,140 um\ :sup:`2`), and the routed layout holds 41,484 cells with taps and 29,963 of logic against the estimate of 50,000 (run ``l8_derivative_shift_inputs``). The lanes came in at about 1,630 cells each against the estimate's 3,375. The flow sizes the core from the scan netlist itself. At 10 lanes the swapped scan netlist holds 6,046 um\ :sup:`2` of standard cells and the 14 macros 4,213 um\ :sup:`2`, so the core is 175.8 by 109.9 um (19,321 um\ :sup:`2`) and the die, with its 1.1 um margin, 178.0 by 112.1 um (19,955 um\ :sup:`2`). Taps, the clock tree and repair raise the placed utilization to 57.8% (run ``l10_scan_by_leaf``).
 
 ::
 
@@ -557,11 +557,11 @@ Release 1.4 is a second part, ``ahe_l8``: the function of release 1.3 at eight l
 
 **Pins.** The pins keep their sides: the traversal links on the west edge, the texel links on the east edge, AXI4-Lite on the south edge between the microcode banks, and clocks, resets and scan pins within 20 um of the south-west corner. At 1.6:1 the west and east edges are the shorter ones, about 104 um. The 174 traversal-link pins spread over the whole west edge, about 0.6 um apart on M4. The 148 texel-link pins stand on the east edge below the staging stack, in a window that ends 4 um below its foot, about 43 um long against 52 um on release 1.2. On average that is 0.29 um a pin, but the pin placer packs them at two M4 tracks (0.096 um) where it can, as on release 1.0's pins, which release 1.2 keeps, so the cluster may press against the top of the window, 2.4 um under the stack's foot and 0.4 um under its halo. The global route is judged at their mouth (x 150 to 165 um, y 30 to 46 um) before detailed routing, and a minimum pin distance of 0.288 um is the fix held ready if it runs hot there. The 114 AXI pins take the span between the microcode banks, about 39 um.
 
-**Clock trunk and pair gates.** The core clock enters in the south-west corner, passes the root gate there, and runs on a trunk of BUFx12f SLVT repeaters to the four pair gates, the texel-port gate and the other unit gates, as in release 1.2. The farthest sinks are the staging macros and the texel port in the north-east corner, about 165 + 104 um of Manhattan distance from the clock pins against 178 + 112 um on release 1.2, so the trunk is 13 um shorter in x and 8 um in y. At the trunk's 0.27 ps/um that saves about 6 ps, so the derivative's latest register is expected near 338 ps where release 1.2's saw the clock at 344 ps, with 74 ps of skew (75 ps by the project's check on the routed layout). The derivative aims for 335 ps and 70 ps, 15 and 10 ps under the specification's limits of 350 and 80 ps. The project's clock-tree check holds the limits and reports the goals beside them, so that a goal missed by a few ps stays visible without failing the check; the goals ask for about 3 ps more than the shorter trunk gives, from fewer pair gates on the trunk and shorter branches. The trunk repeaters with at most four loads are made BUFx12f and every tree buffer SLVT, as in release 1.2; the pair gates keep the ``ICGx4`` SLVT cell of the trunk gates, and the macros' clock pins hang on their bank gates through drivers of their own.
+**Clock trunk and pair gates.** The core clock enters in the south-west corner, passes the root gate there, and runs on a trunk of BUFx12f SLVT repeaters to the four pair gates, the texel-port gate and the other unit gates, as in release 1.2. The farthest sinks are the staging macros and the texel port in the north-east corner, about 165 + 104 um of Manhattan distance from the clock pins against 178 + 112 um on release 1.2, so the trunk is 13 um shorter in x and 8 um in y. At the trunk's 0.27 ps/um that saves about 6 ps, so the derivative's latest register is expected near 338 ps where release 1.2's saw the clock at 344 ps, with 74 ps of skew (75 ps by the project's check on the routed layout). The derivative aims for 335 ps and 70 ps, 15 and 10 ps under the specification's limits of 350 and 80 ps. Registers that see every cycle hang on leaves of the core clock ahead of the root gate, and on the shorter trunk they saw the clock 37 to 44 ps before all others, so the derivative's tree step delays such leaves by a cell at their driver; the routed layout then reads 319 ps and 38 ps (run ``l8_derivative_shift_inputs``). The project's clock-tree check holds the limits and reports the goals beside them, so that a goal missed by a few ps stays visible without failing the check; the goals ask for about 3 ps more than the shorter trunk gives, from fewer pair gates on the trunk and shorter branches. The trunk repeaters with at most four loads are made BUFx12f and every tree buffer SLVT, as in release 1.2; the pair gates keep the ``ICGx4`` SLVT cell of the trunk gates, and the macros' clock pins hang on their bank gates through drivers of their own.
 
 **Power grid and bumps.** The grid is release 1.2's: 2.0 um straps on M8 and M9, a VSS and a VDD strap side by side every 6 um, placed from the bump lines of the 48 um grid whose first bump stands 24 um from the die's south-west corner. On a die of about 165 by 104 um the bumps that lie on the die with their whole 16 um pad are those at x = 24, 72 and 120 um and y = 24 and 72 um, three VDD bumps, at (24, 24), (120, 24) and (72, 72), and three VSS bumps, at (72, 24), (24, 72) and (120, 72). Each feeds the M9 strap of its net beside its bump line at five points over the pad, the same strap positions as release 1.2's, since the straps are placed from the die corner. The bumps at x = 168 um that release 1.2 had fall off the die, so the east column has no bump column of its own. The staging macros lie 54 to 76 um from the nearest VDD bump, (120, 24), and the north-east corner 89 um, where release 1.2's worst VDD point, the context macro of pair 0, lay 43 um from its bump. Six bumps carry the derivative's current, against eight for release 1.2's, about 12% more a bump. The last strap pairs do not fit: the VDD strap of the M8 pair at y = 102.5 um and of the M9 pair at x = 162.5 um would end past the core, so the grid generator leaves them out or cuts them, which takes metal from the same corner. A simple resistive-sheet model of M8 and M9 puts the worst lateral VDD drop in the north-east corner at about 1.6 times release 1.2's, about 1.7 to 1.9% against the goal of 2.16% on each rail. The bump grid's origin stays at 24 um from the die's corner, as the plan fixes it for chip integration. The drop is mapped by region with ``scripts/drop_map.py``, given the derivative's die.
 
-**Spare sets.** The spare sets follow release 1.2's rules: a grid of points at most 19.6 by 27.5 um apart, a point on a macro moved up to 4 um clear of its halo or dropped, every set complete, and every flop within 20 um of a complete set. On a core of about 162.8 by 101.7 um the grid has 9 by 4 points, 18.1 by 25.4 um apart. Four points fall on macros with no free spot within 4 um, two on pair 2's context stack and two on the east microcode bank, and twelve move by 0.65 to 3.14 um, which leaves 32 sets, the number that the flow settings hold the floorplan check to. The farthest free point then lies 19.1 um from a set, at (118.6, 45.6) um above the east bank, so the 20 um reach holds with 0.9 um to spare, against 1.7 um on release 1.2's routed layout. The spare script is release 1.2's and stays unchanged, so that release 1.2 builds the same layout as before.
+**Spare sets.** The spare sets follow release 1.2's rules: a grid of points at most 19.6 by 27.5 um apart, a point on a macro moved up to 4 um clear of its halo or dropped, every set complete, and every flop within 20 um of a complete set. On a core of about 162.8 by 101.7 um the grid has 9 by 4 points, 18.1 by 25.4 um apart. Four points fall on macros with no free spot within 4 um, two on pair 2's context stack and two on the east microcode bank, and twelve move by 0.65 to 3.14 um, which leaves 32 sets, the number that the flow settings hold the floorplan check to. By the review's reckoning the farthest free point lies 19.1 um from a set, above the east bank, so the 20 um reach holds with 0.9 um to spare, against 1.7 um on release 1.2's routed layout. The spare step measured 18.5 um for the farthest free point, and on the routed layout the farthest flop lies 17.3 um from a complete set (run ``l8_derivative_shift_inputs``). The spare script is release 1.2's and stays unchanged, so that release 1.2 builds the same layout as before.
 
 **Scan chains.** Eight chains in eight vertical stripes of equal count, stitched by location after global placement and reordered by clock leaf after the tree, as in release 1.2. With 7,303 flops each chain holds 912 or 913, and the floorplan check holds every chain within 1% of the mean.
 

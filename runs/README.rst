@@ -305,12 +305,50 @@ Each row is one run of the layout flow, named by the design and what changed in 
      - 0
      - 49,062
      - 6,918
+   * - ``l8_derivative_first``
+     - 8 lanes, own outline: GDS, sign-off
+     - +57.4 (s)
+     - 0 (s)
+     - +9.95 (s)
+     - 0
+     - 0
+     - 41,427
+     - 5,699 (s)
+   * - ``l8_derivative_root_leaves``
+     - root leaves delayed: GDS, sign-off
+     - +64.2 (s)
+     - 0 (s)
+     - +11.0 (s)
+     - 0
+     - 0
+     - 41,441
+     - 5,690 (s)
+   * - ``l8_derivative_port_buffers``
+     - outputs buffered at their pins: GDS, sign-off (the tree-gap run gave the same layout)
+     - +62.3 (s)
+     - 0 (s)
+     - +9.9 (s)
+     - 0
+     - 0
+     - n/a
+     - 5,696 (s)
+   * - ``l8_derivative_shift_inputs``
+     - release 1.4: control inputs held as shift mode times them; GDS, sign-off
+     - +62.3 (s)
+     - 0 (s)
+     - +10.9 (s)
+     - 0
+     - 0
+     - 41,484
+     - 5,698 (s)
 
 The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``hold_repair.rst`` records the runs from ``l10_leaf_order`` on, ``power.rst`` the power runs and ``views.rst`` the hand-off views read back. ``l10_scan_by_leaf`` is the layout that is handed over, and ``signoff.csv`` holds the figures of its sign-off run with ``--record``. ``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``afff289`` with an empty home: it rebuilt the same layout from the committed files, and the whole sign-off with the release bars, the proof of the routed netlist against the RTL, every own check and its self-test, the views check and the power runs passed in 66 minutes, with a continuous-integration run beside it for part of that time. ``.ci/run`` passed in a fresh clone in 9.6 minutes. ``l10_decerr_eco`` is release 1.1, the functional ECO on the routed database of ``l10_scan_by_leaf`` (``eco_decerr.rst``), and ``signoff.csv`` also holds the figures of its sign-off run, under ``ahe_eco``. ``make signoff SIGNOFF_ARGS=--release`` then ran as a whole in a fresh clone of commit ``6bdd8ab`` with an empty home and nothing beside it, and exited 0 in 78 minutes: 39 for release 1.0 (``l10_scan_by_leaf`` rebuilt, its whole sign-off, the proof, the own checks and their self-test, the views check and the power runs) and 39 for release 1.1 (the ECO, its whole sign-off with the release bars, the same own scripts on the ECO layout and the mutants of the new logic). Both sign-offs gave SIGNOFF PASS with the figures of ``signoff.csv``. An earlier ``make signoff SIGNOFF_ARGS=--record`` in a clone of commit ``802cc63`` had passed release 1.0 in 63 minutes and stopped at the ECO's register comparison, which commit ``347b9e3`` runs again when it leaves points undecided. The area of ``l10_decerr_eco`` in the table is the router's measure, as in the other rows; sign-off reads 6,828.4 um\ :sup:`2` without taps. ``.ci/run`` passed in a fresh clone of commit ``8a4826f`` in 6.3 minutes, with nothing beside it (12.6 minutes in a clone of commit ``347b9e3``, beside a sign-off run). Commit ``a64168c`` then changed the patched bench's unmapped writes and ran the mutants of the new logic at four bench seeds, with no change to any layout. ``.ci/run`` passed in a fresh clone of it in 4.9 minutes, and ``make signoff SIGNOFF_ARGS=--release`` in another fresh clone with an empty home and nothing beside it exited 0 in 57 minutes: 30 for release 1.0 and 27 for release 1.1, each sign-off with SIGNOFF PASS and the figures of ``signoff.csv``.
 
 The runs from ``l10_grid_stock`` to ``l10_respin_eco_margin`` are recorded in ``l10_respin.rst``. ``l10_respin_eco_margin`` is release 1.2, and ``signoff.csv`` holds the figures of its sign-off run under ``ahe_respin``. ``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``9bf7a4a`` with an empty home and nothing beside it, and exited 0 in 89 minutes: 28 for release 1.0, 29 for release 1.1 and 32 for release 1.2, whose routed DEF equalled that of ``l10_respin_eco_margin`` byte for byte. All three sign-offs gave SIGNOFF PASS, and their ``record`` checks against ``signoff.csv`` passed. The runs from ``l10_respin_fixed_spares`` on were built in a second build folder (``make release-1.2 RESPIN_BUILD=build/respin_r3``) while sign-off read the first, with the same commands. Cells and area of the ``l10_respin`` rows are counted from the routed DEF as in the rows above, and the grid runs are sign-off's drop analysis alone.
 
 ``l10_texdefer_first_map`` and ``l10_texdefer_metal`` are recorded in ``l10_metal.rst``. ``l10_texdefer_metal`` is release 1.3, the change of metal alone on the routed layout of ``l10_respin_eco_margin``, and ``signoff.csv`` holds the figures of its sign-off run under ``ahe_metal``. Their cells and area are those of release 1.2, since the ECO adds, removes and resizes no cell, and their overflow is n/a, since only the changed nets were routed globally.
+
+``l8_derivative_first`` to ``l8_derivative_shift_inputs`` are recorded in ``l8_derivative.rst``. They lay out the 8-lane derivative ``ahe_l8`` from synthesis on its own outline in ``build/l8`` (``make release-1.4``), and ``l8_derivative_shift_inputs`` is release 1.4, whose sign-off run with ``--record`` gives the ``ahe_l8`` rows of ``signoff.csv``. Their cells are counted from the routed DEF by ``scripts/cell_counts.py``, taps included and fill left out, and their area is sign-off's standard-cell area. ``make l8-layout-image`` draws ``ahe_l8_layout.png`` from the routed layout in ``build/l8/final``, which held ``l8_derivative_shift_inputs`` when it was drawn.
 
 Clean builds
 ------------

@@ -37,6 +37,26 @@ ahe_eco,setup_slack_ns,0.044188
 ahe_eco,synth_cells,35229
 ahe_eco,timed_endpoints,39248
 ahe_eco,wire_length_um,418090
+ahe_l8,bench_cycles_per_hit,2.898
+ahe_l8,bench_full_cycles_per_hit,2.898
+ahe_l8,bench_lanes,8
+ahe_l8,bench_quarter_cycles_per_hit,11.596
+ahe_l8,bench_window_end_ns,2182.07
+ahe_l8,bench_window_start_ns,873.18
+ahe_l8,cell_area_um2,5698.45
+ahe_l8,core_area_um2,16523
+ahe_l8,cycles_per_hit,2.898
+ahe_l8,die_area_um2,17139.7
+ahe_l8,excepted_endpoints,0
+ahe_l8,exceptions,2
+ahe_l8,hold_slack_ns,0.010868
+ahe_l8,lanes,8
+ahe_l8,period_ns,1.176
+ahe_l8,power_mw,28.8678
+ahe_l8,setup_slack_ns,0.062256
+ahe_l8,synth_cells,29718
+ahe_l8,timed_endpoints,32570
+ahe_l8,wire_length_um,346386
 ahe_metal,bench_cycles_per_hit,2.346
 ahe_metal,bench_full_cycles_per_hit,2.346
 ahe_metal,bench_lanes,10
