@@ -3,7 +3,7 @@ Viburnum-AHE interface specification
 
 Viburnum-AHE is the any-hit engine of one ray-tracing unit. Traversal offers it candidate hits, the engine runs a short program from its microcode store on each hit, fetches texels from the texture L1 where the program asks for them, and returns one verdict for every hit back to traversal. This document gives everything that can be seen at the ports and through the registers. A testbench written from it, together with the reference model, must be able to judge every transfer.
 
-The engine is built with the parameter ``LANES`` (6, 8 or 10, default 8). A warp holds ``LANES`` threads, one hit per thread, and there are always eight warps.
+The engine is built with the parameter ``LANES`` (6, 8 or 10): the block ``ahe`` at 10, its default, and the derivative ``ahe_l8`` at 8. A warp holds ``LANES`` threads, one hit per thread, and there are always eight warps.
 
 Clocks and resets
 -----------------
