@@ -391,5 +391,11 @@ Each release was built and signed off by ``make signoff SIGNOFF_ARGS=--release``
    * - ``3438c3f``
      - ``.ci/run``
      - passed in 7.2 minutes, beside the sign-off run above
+   * - ``3f13fe0``
+     - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 to 1.4)
+     - exit 0 in 143 minutes, beside a continuous-integration run for its first 11 minutes: SIGNOFF PASS with the ``record`` check for all five configurations, the routed DEFs of releases 1.2, 1.3 and 1.4 byte for byte those of ``l10_respin_eco_margin``, ``l10_texdefer_metal`` and ``l8_derivative_shift_inputs``, every own check passed (``l8_derivative.rst``, Clean build). Release 1.4 is declared on it
+   * - ``3f13fe0``
+     - ``.ci/run``
+     - passed in 10.5 minutes, beside the sign-off run above, with the lock, design and bench checks of ``signoff/ahe_l8.toml``, the derivative's flow through placement, its floorplan and outline checks and its early sign-off
 
 Each sign-off in these runs gave SIGNOFF PASS, and from ``a64168c`` on each ``record`` check against ``signoff.csv`` passed. Every ``make signoff`` also ran the proof of each routed netlist against its RTL, the own checks and their self-tests, the views check with its bad views and the power runs of each release. The cell count of 35,178 that the README once gave as logic cells is the synthesized netlist's, and sign-off reads 35,111 logic cells on the layout of release 1.0.

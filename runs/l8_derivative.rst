@@ -253,4 +253,17 @@ The own checks on the routed layout
 
 The quarter-load run offers a quarter of the full-load rate that the same run measures at eight lanes first (2.898 x 4 = 11.596 cycles a hit). The power figures of the own check are standard cells alone; sign-off's 28.87 mW adds the macros' specified power.
 
+Clean build
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit ``3f13fe0``, with an empty home and a continuous-integration run beside it for its first 11 minutes, rebuilt all five configurations from the committed files and exited 0 in 143 minutes. Release 1.4's routed DEF was byte for byte that of ``l8_derivative_shift_inputs`` (sha256 ``38ccf0fd...``), and releases 1.2 and 1.3 kept theirs (``ea60cacf...``, ``3747ecfb...``) with the ECO's new hook unset::
+
+   SIGNOFF PASS ahe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ahe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ahe_respin: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ahe_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ahe_l8: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The derivative's ``record`` check passed 22 of 22 items, and every own check of ``make l8-signoff`` passed with the figures above. ``lock`` is not applicable in a clone outside the project's folder; ``signoff lock`` in the working tree passes. ``.ci/run`` passed in another fresh clone of the same commit in 10.5 minutes, beside the sign-off run.
+
 Not run or not checked here: a fix with the derivative's spare cells, a level above that reads its views, and a better test for the nine surviving mutants of the 8-lane draw.
