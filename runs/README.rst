@@ -397,5 +397,8 @@ Each release was built and signed off by ``make signoff SIGNOFF_ARGS=--release``
    * - ``3f13fe0``
      - ``.ci/run``
      - passed in 10.5 minutes, beside the sign-off run above, with the lock, design and bench checks of ``signoff/ahe_l8.toml``, the derivative's flow through placement, its floorplan and outline checks and its early sign-off
+   * - ``9b59aa6``
+     - ``.ci/run``
+     - passed in 9.1 minutes, with nothing beside it; release 1.4 is declared in this commit
 
 Each sign-off in these runs gave SIGNOFF PASS, and from ``a64168c`` on each ``record`` check against ``signoff.csv`` passed. Every ``make signoff`` also ran the proof of each routed netlist against its RTL, the own checks and their self-tests, the views check with its bad views and the power runs of each release. The cell count of 35,178 that the README once gave as logic cells is the synthesized netlist's, and sign-off reads 35,111 logic cells on the layout of release 1.0.
