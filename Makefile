@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/respin.mk
 include flow/metal.mk
 include flow/l8.mk
+include flow/l8_950.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/logic_eco.mk
@@ -14,9 +15,10 @@ include scripts/eco_mutants.mk
 
 # every result from the committed files: release 1.0 and its hand-off views,
 # the ECO of release 1.1 and its views, the new layout of release 1.2, the
-# metal-only ECO of release 1.3 on it, and the 8-lane derivative of release 1.4
+# metal-only ECO of release 1.3 on it, the 8-lane derivative of release 1.4 and
+# its 950 MHz grade of release 1.5
 .PHONY: all release-1.0 release-1.1
-all: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
+all: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
 
 release-1.0: gds views
 
@@ -35,7 +37,7 @@ ci-signoff:
 ci-early: ci-flow macro-views
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ahe_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-ci: ci-signoff ci-early equiv check-reset-x check-idle-selects ci-eco eco-mutants ci-respin ci-metal ci-l8
+ci: ci-signoff ci-early equiv check-reset-x check-idle-selects ci-eco eco-mutants ci-respin ci-metal ci-l8 ci-l8-950
 
 # the whole sign-off of release 1.0, then the proof of the routed netlist
 # against the RTL, the own checks on it, the hand-off views read back and the
@@ -53,6 +55,7 @@ signoff:
 	  $(MAKE) --no-print-directory respin-signoff || status=1; \
 	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory l8-signoff || status=1; \
+	  $(MAKE) --no-print-directory l8-950-signoff || status=1; \
 	  exit $$status
 
 signoff-1.0: gds views macro-views
@@ -91,10 +94,11 @@ clock-image: $(PICTURE_OBJECTS) scripts/layout_image.py
 # corner with the flow's constraints
 HOLD_CLASSES_DEF ?= build/flow/final/ahe.def
 HOLD_CLASSES_OUT ?= build/hold/classes.log
+HOLD_CLASSES_SDC ?= constraints/ahe_flow.sdc
 
 .PHONY: hold-classes
 hold-classes: $(HOLD_CLASSES_DEF) scripts/hold_classes.tcl
 	@mkdir -p $(dir $(HOLD_CLASSES_OUT))
-	$(CHECK_ENV) CHECK_DEF=$< CHECK_SDC=constraints/ahe_flow.sdc HOLD_CORNER=FF \
+	$(CHECK_ENV) CHECK_DEF=$< CHECK_SDC=$(HOLD_CLASSES_SDC) HOLD_CORNER=FF \
 	  $(CHECK_LAYOUT) scripts/hold_classes.tcl > $(HOLD_CLASSES_OUT) 2>&1 || { tail -5 $(HOLD_CLASSES_OUT); exit 1; }
 	sed -n '/^hold buffers/,$$p' $(HOLD_CLASSES_OUT)

@@ -7,7 +7,12 @@ FLOW_CONFIG ?= flow/config.mk
 
 RTL_LIST ?= rtl/ahe.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST) 2>/dev/null)
-SDC_FILES = $(wildcard constraints/*.sdc)
+SDC_FILES = $(wildcard constraints/*.sdc) $(FLOW_EXTRA_SDC_FILES)
+
+# constraints of the flow and of the timing views, which a grade replaces
+FLOW_CONSTRAINTS ?= constraints/ahe_flow.sdc
+VIEW_CONSTRAINTS ?= constraints/ahe_views.sdc
+VIEW_MODE_CONSTRAINTS ?= constraints
 
 PLATFORM_HOME = $(FLOW_HOME)/platforms/asap7
 LIBERTY_DIR = $(PLATFORM_HOME)/lib/NLDM
@@ -67,7 +72,7 @@ $(FLOW_BUILD)/synth.stamp: FORCE
 
 $(FLOW_BUILD)/synth/ahe.v: $(FLOW_BUILD)/synth.stamp
 	@mkdir -p $(FLOW_LOGS)
-	$(SYNTH_CMD) $(FLOW_BUILD)/synth $(RTL_LIST) constraints/ahe_flow.sdc > $(FLOW_LOGS)/synth.log 2>&1 \
+	$(SYNTH_CMD) $(FLOW_BUILD)/synth $(RTL_LIST) $(FLOW_CONSTRAINTS) > $(FLOW_LOGS)/synth.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
 	grep -E '^=== |cells$$' $(FLOW_BUILD)/synth/synth_cells.rpt | paste - - | awk '$$4 ~ /^[0-9]+$$/ { print "cells", $$2, $$4 }'
 
@@ -80,7 +85,7 @@ $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth/ahe.v FORCE
 $(FLOW_BUILD)/ahe_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cp $(FLOW_BUILD)/synth/ahe.v $(FLOW_RESULTS)/1_2_yosys.v
-	cp constraints/ahe_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-floorplan > $(FLOW_LOGS)/floorplan.log 2>&1 \
 	  || { tail -30 $(FLOW_LOGS)/floorplan.log; exit 1; }
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
@@ -266,18 +271,18 @@ $(VIEWS)/ahe.lef $(VIEWS)/ahe.v &: $(VIEW_FINAL)/ahe.def flow/view_shared.tcl
 # timing views from the constraints without port drivers, since a driver on the
 # clock pins would be counted into every arc
 $(VIEWS)/ahe_slow.lib: $(VIEWS)/ahe_slow.spef flow/view_corner.tcl $(SDC_FILES) $(VIEW_SLOW_LIB_FILES)
-	$(VIEW_ENV) VIEW_LIB_FILES='$(VIEW_SLOW_LIB_FILES)' VIEW_CORNER=slow VIEW_SDC=constraints/ahe_views.sdc VIEW_SPEF=$< VIEW_OUT=$@ \
+	$(VIEW_ENV) VIEW_LIB_FILES='$(VIEW_SLOW_LIB_FILES)' VIEW_CORNER=slow VIEW_SDC=$(VIEW_CONSTRAINTS) VIEW_SPEF=$< VIEW_OUT=$@ \
 	  $(VIEW_LAYOUT) flow/view_corner.tcl > $(VIEW_LOGS)/view_slow.log 2>&1 || { tail -10 $(VIEW_LOGS)/view_slow.log; exit 1; }
 
 $(VIEWS)/ahe_fast.lib: $(VIEWS)/ahe_fast.spef flow/view_corner.tcl $(SDC_FILES) $(VIEW_FAST_LIB_FILES)
-	$(VIEW_ENV) VIEW_LIB_FILES='$(VIEW_FAST_LIB_FILES)' VIEW_CORNER=fast VIEW_SDC=constraints/ahe_views.sdc VIEW_SPEF=$< VIEW_OUT=$@ \
+	$(VIEW_ENV) VIEW_LIB_FILES='$(VIEW_FAST_LIB_FILES)' VIEW_CORNER=fast VIEW_SDC=$(VIEW_CONSTRAINTS) VIEW_SPEF=$< VIEW_OUT=$@ \
 	  $(VIEW_LAYOUT) flow/view_corner.tcl > $(VIEW_LOGS)/view_fast.log 2>&1 || { tail -10 $(VIEW_LOGS)/view_fast.log; exit 1; }
 
 # constraints of one mode at one corner, in the open timer, which sign-off
 # uses; with both corners in one session the port budgets' reference register
 # is picked from the two corners' arrivals together, not at each corner alone
 define view_mode_rule
-$$(VIEWS)/ahe_%_$(1).sdc: constraints/ahe_%.sdc $$(VIEWS)/ahe_$(1).spef flow/view_mode.tcl $$(SDC_FILES) $$(VIEW_$(2)_LIB_FILES)
+$$(VIEWS)/ahe_%_$(1).sdc: $$(VIEW_MODE_CONSTRAINTS)/ahe_%.sdc $$(VIEWS)/ahe_$(1).spef flow/view_mode.tcl $$(SDC_FILES) $$(VIEW_$(2)_LIB_FILES)
 	VIEW_DEF=$$(VIEW_FINAL)/ahe.def PLATFORM_DIR=$$(PLATFORM_HOME) VIEW_LIB_FILES='$$(VIEW_$(2)_LIB_FILES)' VIEW_SDC=$$< \
 	  VIEW_SPEF=$$(VIEWS)/ahe_$(1).spef VIEW_OUT=$$@ $$(VIEW_OPEN) flow/view_mode.tcl > $$(VIEW_LOGS)/view_$$*_$(1).log 2>&1 \
 	  || { tail -10 $$(VIEW_LOGS)/view_$$*_$(1).log; exit 1; }
@@ -338,7 +343,7 @@ flow-clean:
 
 # continuous integration through placement
 ci-flow: $(FLOW_BUILD)/ahe_place.odb
-	FLOW_DB=$(FLOW_BUILD)/ahe_place.odb FLOW_SDC=constraints/ahe_flow.sdc FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_HOME) \
+	FLOW_DB=$(FLOW_BUILD)/ahe_place.odb FLOW_SDC=$(FLOW_CONSTRAINTS) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_HOME) \
 	  SLOW_LIB_FILES='$(CI_SLOW_LIB_FILES)' FAST_LIB_FILES='$(CI_FAST_LIB_FILES)' \
 	  $(LAYOUT_CMD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_checks.log 2>&1 \
 	  || { grep -E '^FAIL|checks:' $(FLOW_LOGS)/ci_checks.log; exit 1; }

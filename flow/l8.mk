@@ -2,7 +2,7 @@
 # laid out from synthesis on an outline of its own in build/l8
 L8_BUILD = build/l8
 L8_SRC_BUILD = $(L8_BUILD)/source
-L8_PATCHES = $(METAL_PATCHES) eco/lanes8_rtl.patch
+L8_PATCHES = $(METAL_PATCHES) eco/lanes8_rtl.patch $(wildcard eco/l8_tb.patch)
 L8_SRC_VARS = ECO_BUILD=$(L8_SRC_BUILD) ECO_PATCHES='$(L8_PATCHES)'
 L8_RTL_LIST = $(L8_SRC_BUILD)/src/rtl/ahe.f
 L8_BENCH_LIST = $(L8_SRC_BUILD)/src/tb/ahe_tb.f

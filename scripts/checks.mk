@@ -24,6 +24,9 @@ CHECK_LIMITS ?= signoff/ahe.limits.toml
 CHECK_UTILIZATION_TOLERANCE ?= 1.0
 CHECK_TREE_GOALS ?=
 
+# the functional clock of the bench runs that the checks make
+CHECK_PERIOD_NS ?= 1.176
+
 CHECK_ENV = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_MACROS='$(CHECK_MACROS)' CHECK_SPEF=$(CHECK_SPEF) \
   CHECK_UTILIZATION_TOLERANCE=$(CHECK_UTILIZATION_TOLERANCE) $(CHECK_TREE_GOALS)
 CHECK_LAYOUT = openroad -no_splash -exit -threads $(CHECK_THREADS)
@@ -77,7 +80,7 @@ CHECK_IDLE_POKE ?=
 
 check-idle-selects: $(CHECK_CELL_MODELS)
 	$(call check_simulator,SIM_RUN,idle_selects)
-	@SIM_COMMAND='$(call SIM_RUN,files.f,ahe_tb,+test=idle +period_ns=1.176)' RTL_LIST=$(CHECK_RTL_LIST) BENCH_LIST=$(CHECK_BENCH_LIST) \
+	@SIM_COMMAND='$(call SIM_RUN,files.f,ahe_tb,+test=idle +period_ns=$(CHECK_PERIOD_NS))' RTL_LIST=$(CHECK_RTL_LIST) BENCH_LIST=$(CHECK_BENCH_LIST) \
 	  scripts/check_idle_selects $(CHECK_BUILD)/idle_selects $(CHECK_CELL_MODELS) $(CHECK_IDLE_POKE)
 
 # four-state reset simulation of the rtl
@@ -123,7 +126,7 @@ $(CHECK_POWER)/files.f: $(CHECK_ROUTED_NETLIST) $(CHECK_CELL_MODELS) $(CHECK_BEN
 $(CHECK_POWER)/%.saif: $(CHECK_POWER)/files.f $(CHECK_ROUTED_NETLIST) $(CHECK_BENCH_FILES) \
   $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) tests/power_window_tb.sv scripts/check_vcd_saif.py scripts/power_window.py
 	$(call check_simulator,SIM_NETLIST_RUN,power_ratios)
-	cd $(CHECK_POWER) && $(call SIM_NETLIST_RUN,files.f,power_window_tb,+test=$* +vcd=$*.vcd) > $*.log 2>&1 \
+	cd $(CHECK_POWER) && $(call SIM_NETLIST_RUN,files.f,power_window_tb,+test=$* +vcd=$*.vcd +period_ns=$(CHECK_PERIOD_NS)) > $*.log 2>&1 \
 	  || { grep -v warning $*.log | tail -10; exit 1; }
 	@grep -q '^BENCH PASS' $(CHECK_POWER)/$*.log || { echo "$*: the netlist fails the bench"; exit 1; }
 	python3 -B scripts/check_vcd_saif.py $(CHECK_POWER)/$*.vcd \
