@@ -30,7 +30,8 @@ set_design_rules -same_polarity
 # units stay apart so that cells can be counted per unit
 set_keep_hierarchy ahe_intake ahe_sequencer ahe_lane_pair ahe_texel_port ahe_verdict_port ahe_ctl
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# a grade's constraints stand in a folder of their own and read the shared ones
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 
 synthesize -effort high -stages $out_dir/stages
 
