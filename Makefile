@@ -1,5 +1,6 @@
 # tool commands, then the layout flow
 include tools/tools.mk
+include tools/synth_log.mk
 include flow/flow.mk
 include flow/respin.mk
 include flow/metal.mk

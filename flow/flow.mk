@@ -74,6 +74,7 @@ $(FLOW_BUILD)/synth/ahe.v: $(FLOW_BUILD)/synth.stamp
 	@mkdir -p $(FLOW_LOGS)
 	$(SYNTH_CMD) $(FLOW_BUILD)/synth $(RTL_LIST) $(FLOW_CONSTRAINTS) > $(FLOW_LOGS)/synth.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
+	@$(call SYNTH_SDC_READ,$(FLOW_LOGS)/synth.log) || { echo "synthesis did not take every constraint"; rm $@; exit 1; }
 	grep -E '^=== |cells$$' $(FLOW_BUILD)/synth/synth_cells.rpt | paste - - | awk '$$4 ~ /^[0-9]+$$/ { print "cells", $$2, $$4 }'
 
 synth: $(FLOW_BUILD)/synth/ahe.v
