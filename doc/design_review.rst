@@ -287,3 +287,78 @@ The plan's section on the 8-lane derivative was read before its first layout by 
      - low
      - The plan cites the 8-lane layout of the lane-count trial, which had the same 3 um channel and routed with no overflow, and names the global-route cells to read.
      - the global route's overflow and congestion at that corner
+
+Release 1.5
+-----------
+
+The plan's section on the 950 MHz grade was read before the grade's first layout by a reviewer with no part in writing it, against the requirements, the grade's locked limits, constraints and flow settings, and release 1.4's layout and sign-off figures. The reading timed release 1.4's routed layout at 1.052 ns with propagated clocks and its parasitics, read the synthesis log and the grid trial, and stopped at twelve findings. Each was fixed in the plan, the flow, the sources or the checks, and each names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The grade's synthesis read only its clocks. Its constraint file stands in ``constraints/l8_950``, and synthesis may read only that folder, so the port, reset and derate files were warnings and 455 port bits were built for area. The area and utilization in the section came from that netlist.
+     - high
+     - Synthesis may read the shared constraint folder too, and the flow stops after synthesis when a constraint line was not taken. The timed netlist gives 8,203.2 um\ :sup:`2` and 53.42%, and release 1.4's netlist is unchanged byte for byte.
+     - the flow's test of the synthesis log, ``check-outline`` in ``make ci-l8-950``
+   * - E2
+     - On the fixed core the window of 53.0 +/- 0.5% is 8,675 to 8,840 um\ :sup:`2` of scan netlist, and the grade's netlist stands near its top with no fallback planned.
+     - medium
+     - The plan gives the window in um\ :sup:`2`, the 0.08 point left, and synthesis at 1.176 ns with the grade's ports as the fallback.
+     - ``check-outline`` in continuous integration and in the grade's sign-off target
+   * - E3
+     - The port budgets left out the gap between the reference register, which counts the budget, and the capturing register, about 55 to 60 ps on release 1.4's tree, so they were 50 to 60 ps too generous (``tex_req_ready`` into the queue's count read -40.8 ps routed against -12 ps with ideal clocks).
+     - high
+     - The table gives each budget with that gap, and its right column is read on release 1.4's routed layout with propagated clocks and parasitics.
+     - ``make path-classes`` on release 1.4's routed layout and on the grade's, sign-off's slack check
+   * - E4
+     - The table lacked failing classes: the reset inputs (``ctl_rst_n`` into bank 0's ``ce_in`` -61.0 ps), the clock gate enables (``core_rst_n`` into pair 1's context gate -35.9 ps), the texel port's inner paths, and the paths between the two clocks.
+     - high
+     - Rows for the resets, the gate enables and the crossings, each with its budget and worst path.
+     - ``make path-classes``, whose classes include them, on both layouts
+   * - E5
+     - ``tex_rsp_valid`` into the root gate's enable had 77 ps for a 116 um crossing, an input buffer and an OR, and read -28.4 ps, so the +30 ps goal was out of reach by repair. The section said that no path needs a change of RTL.
+     - high
+     - ``eco/texel_return_rtl.patch`` puts the return register and the return data's gate on the free clock and takes ``tex_rsp_valid`` out of the root and texel-port gate enables. The ports and registers behave cycle for cycle as before.
+     - the locked bench and sign-off's gate-level, equivalence and mutant checks on the grade's sources, sign-off's setup check
+   * - E6
+     - The microcode banks lead the registers by 21 to 26 ps, not the 35 to 80 ps that the section assumed, since the lead is bounded by the banks' input slack, and the warp select into the address reads +23.2 ps routed, not +67 ps.
+     - medium
+     - The plan gives the measured leads and budgets the address from them.
+     - the tree step's ``macro clocks`` lines, the ``ucode_address`` class, sign-off's hold check at FF
+   * - E7
+     - Hold cells stand on 43 of release 1.4's failing endpoints at 1.052 ns (82 ps of them on ``ctl_rst_n`` into bank 0's ``ce_in``, whose hold slack at FF is 133 ps).
+     - medium
+     - The grade's repairs after the tree and the global route keep a setup margin of 30 ps, which the hold repair may not break.
+     - sign-off's setup check and the goal of +30 ps, ``make hold-classes`` with the grade's constraints
+   * - E8
+     - The cost of the second set of M7 straps was not measured: about 13% of the M7 tracks, where 15.8% of release 1.4's M7 wiring ran, while at sign-off's fixed macro power release 1.4's grid would read about 2.09%, under the goal.
+     - medium
+     - The plan states the 2.09% and the track cost, and keeps the straps for the case of macro power that scales with the clock. The first global route is read for M7 use and overflow.
+     - the global route of the first layout, sign-off's routing and ``ir`` checks
+   * - E9
+     - The grid trial had no control run, was read at release 1.4's power, and the section put a quarter of the corner's lateral current on M7 where the drop map gives 16%.
+     - low
+     - The control trial with release 1.4's grid gives sign-off's 1.99% and 1.72% again, the figures are given with the power they were read at, and the share is corrected.
+     - ``make l8-950-grid-trial`` with both grids, the drop map of the routed layout
+   * - E10
+     - Sign-off's port skew is limited to 5% of the period, 52.6 ps at 1.052 ns against 58.8 ps, which release 1.4's first layout missed by 0.02 ps.
+     - low
+     - The plan names the limit beside the clock-tree goals, and the return registers join the root leaves that the tree step delays.
+     - sign-off's clocks check
+   * - E11
+     - Small errors: the texel input budget, a crossing labelled as AXI, the macros' specified power (16.0 mW against sign-off's 16.22), one SLVT cell among the address path's LVT levels, and the register setup times (17 to 31 ps).
+     - low
+     - Corrected in the table.
+     - ``make path-classes``
+   * - E12
+     - The multiply row covered only the stages from the operands to the result, not the context read into the operands and the context write.
+     - low
+     - The row gives every stage from the context read to the write-back.
+     - the ``multiply``, ``result``, ``macro_read`` and ``macro_input`` classes

@@ -569,6 +569,62 @@ Release 1.4 is a second part, ``ahe_l8``: the function of release 1.3 at eight l
 
 **Goals.** Setup at SS at least +30 ps and hold at FF at least +10 ps in both modes, IR drop at most 2.16% on each rail, and from the locked limits eight lanes read by the bench, at most 3.0 cycles a hit in the full-load run measured at eight lanes, and a die of at most 17,600 um\ :sup:`2`. The cells are reported with taps and as logic against the plan's 50,000 estimate, and the SLVT share, the gated flops and the hold and repair buffers per thousand cells beside release 1.2's.
 
+Release 1.5: the 950 MHz grade
+------------------------------
+
+Release 1.5 is the 8-lane part at 950 MHz, ``ahe_l8_950``, which chip integration can put in place of release 1.4. Its constraints in ``constraints/l8_950`` differ from release 1.4's in the functional clocks alone: ``core_clk`` at 1.052 ns and ``ctl_clk`` at 2.104 ns, divided upstream with aligned edges as before. Scan shift stays at 100 MHz, and the port budgets stay in picoseconds, 500 ps on the traversal links, 640 ps on the texel links and 940 ps on AXI4-Lite, since the neighbours' wires set them. The flow is release 1.4's in its own folder, ``build/l8_950`` (``make release-1.5``). The die, core and signal pins are taken from release 1.4's routed layout (``flow/l8_950/frozen_outline.tcl`` and ``frozen_pins.tcl``, written by ``make l8-950-frozen`` and committed), as release 1.2 took release 1.0's, and sign-off's frozen check holds the result to that layout.
+
+**Sources.** The grade's sources are release 1.4's with one more patch, ``eco/texel_return_rtl.patch``, for the one path that sizing, threshold and placement cannot close. The root clock gate's enable took ``tex_rsp_valid`` straight from the east pins, so the texel return had to cross 116 um from its pin to the root gate near the centre of the die within its own cycle. That gate sees the clock about 255 ps before the registers' mean arrival, from which the 640 ps budget counts, so the path had 1,052 - 640 - 35 - 46 (the gate's setup) - 255 = 77 ps for the input buffer, the wire and the enable's OR, and took 106 ps on release 1.4's routed layout (-28.4 ps). The patch puts the return register and the return data's gate on the free-running core clock, as the return ready already is, and takes ``tex_rsp_valid`` out of the root and texel-port gate enables. The registered return is already part of the texel port's busy term, so both gates open for the cycle after a return as before. A return that meets an idle block is captured at the same edge as before, and every other register that the two gates clock holds its value in that cycle, since none of them reads the return pins. The ports and every register that the interface specification gives behave cycle for cycle as in release 1.4, which the locked bench confirms with the same 2.898 cycles a hit. Both fixed rules are untouched. Synthesis reads the grade's constraints, and gives 8,203.2 um\ :sup:`2`, which with every flop at its scan twin's area fills 53.42% of the fixed core (``check-outline``). The floorplan check allows 53.0 +/- 0.5%, 8,675 to 8,840 um\ :sup:`2` of scan netlist on the core of 16,523 um\ :sup:`2`, so 0.08 point is left. Should a later netlist exceed it, synthesis at 1.176 ns with the grade's ports (release 1.4's netlist, 53.21%) is the fallback, with 1.052 ns closed by the layout's repair.
+
+**Budgets at 1.052 ns.** Setup is read at SS with the derates and uncertainty of release 1.4, and a register's setup time is 17 to 31 ps. A port budget counts from the mean clock arrival at the registers, so a port path also loses the gap between that reference and its own register's clock, about 55 to 60 ps for a register on release 1.4's tree and about 255 ps for the root gate. The right column reads release 1.4's routed layout (``l8_derivative_shift_inputs``) at the new period with propagated clocks and its extracted parasitics (``make path-classes``), before any repair for it. It has a worst slack of -70.5 ps, a total of -3,214 ps, 119 failing endpoints and 256 under the goal of +30 ps.
+
+.. list-table:: Path classes at 1.052 ns
+   :header-rows: 1
+
+   * - Class
+     - Budget
+     - Release 1.4's routed layout at 1.052 ns
+   * - macro read to a register
+     - 1,052 - 35 - 28 = 989 ps from the macro's edge, of which the 218 ps clock-to-output with its 10% derate takes 240 ps; the read gains the macro's clock lead
+     - +359 ps (staging into a pair's write data)
+   * - register to a macro input
+     - 1,052 - 35 - 50 (the macros' setup) = 967 ps, less the macro's clock lead
+     - +23.2 ps
+   * - warp select into the microcode address
+     - 967 ps less the banks' lead of 21 to 26 ps, in one cycle (the fixed rule)
+     - +23.2 ps, from ``round_robin`` through 16 levels and an ``OR4x1`` that drives both banks' address pins
+   * - input port to a register
+     - 1,052 - 500 - 35 - 28 - 55 = 434 ps on the traversal links, 294 ps on the texel links
+     - ``hit_valid`` into ``hit_count[30]`` -43.9 ps, ``tex_req_ready`` into the queue's count -40.8 ps
+   * - reset inputs
+     - as the traversal links, and 1,052 - 500 - 35 - 50 - 90 = 377 ps from ``ctl_rst_n`` into a microcode bank, whose clock leads the control tree's reference by about 90 ps
+     - ``ctl_rst_n`` into bank 0's ``ce_in`` -61.0 ps, ``core_rst_n`` reaches 99 of the 256 endpoints under the goal
+   * - clock gate enables
+     - as the register paths, with the gates' setup of 44 to 59 ps at their own, earlier clock
+     - ``core_rst_n`` into pair 1's context gate -35.9 ps, ``tex_rsp_valid`` into the root gate -28.4 ps
+   * - register to an output port
+     - 1,052 - 500 - 35 = 517 ps on the traversal links, 377 ps on the texel links, less the launching register's gap to the reference
+     - ``hit_ready`` +273.7 ps, ``tex_req_data[54]`` +43.2 ps
+   * - context read through the multiply to write-back
+     - context read into the operands 989 ps plus the context macros' lead of 55 to 80 ps less 240 ps; 989 ps a stage from the operands to the partial products, the product and the result; the write into the context macro 967 ps less that lead
+     - ``a`` into ``partial_high[23]`` -70.5 ps, ``e3_value`` into ``result[31]`` -51.7 ps
+   * - between the two clocks
+     - one core period, 1,052 ps
+     - core to control +159.4 ps, control to core -61.0 ps (the ``ctl_rst_n`` path above)
+   * - AXI4-Lite
+     - 2,104 - 940 - 35 - 28 = 1,101 ps
+     - +749.5 ps
+
+The lanes' multiply stages, whose ripple of ``FAx1`` cells is all LVT, the event counters that count on a handshake input, the resets and the gate enables are the failing classes. Each gains 15 to 19% of its cell delay in SLVT, which with sizing covers all but the texel return into the root gate, whose budget is spent in wire. The microcode banks lead the registers by only 21 to 26 ps, since the tree step's lead is bounded by their inputs' slack, and at FF the banks' hold relies on a lead of about 35 ps. Hold cells stand on 43 of release 1.4's failing endpoints, so the grade's repairs keep a setup margin of the goal's 30 ps (``SETUP_SLACK_MARGIN``) and the hold repair may not break it.
+
+**Thresholds.** Logic stays LVT, and the repair after placement and after the tree swaps cells to SLVT on the paths that its timing report names, together with sizing and buffering. No cell class or unit is made SLVT as a whole. The tree's buffers are SLVT as in release 1.4. The SLVT share is reported with the leakage it adds at TT and SS and its effect on the idle ratio, beside release 1.4's 3.2%, 0.068 mW of leakage at TT and 1.1% idle ratio. The specification allows 35%. About 2,000 cells on failing paths (7% of the logic) is the expectation, and a share over 15% would show that the repair is spending threshold where sizing would do.
+
+**Power and drop.** Dynamic power of the cells scales with the clock, by 1.052 / 1.176, 11.8% more. Release 1.4's 28.87 mW holds 12.65 mW in the cells and 16.22 mW in the macros, 16.0 mW of it their specified power. With the macros' figure fixed in the limits, the grade should read about 30.4 mW at full load, 5% more, and release 1.4's grid about 2.09% of drop. If the macros' power also scaled with the clock, as a real macro's would, the block would read 32.3 mW, 12% more, and release 1.4's 1.99% of drop on VDD would become about 2.23%, over the goal of 2.16%. The grid is planned for that case. M8 and M9 are full already (2.0 um straps, the widest M8 allows, in pairs every 6 um), and the bump origin is fixed, so the grade adds M7 straps: a second set of M7 pairs halfway between release 1.4's, every 5.4 um (``flow/l8_950/pdn.tcl``). On release 1.0's routed layout the same M7 straps took the worst drop from 1.52% to 1.35%, 11% less (``l10_grid_m7_dense``), for about 12% of the M7 tracks. Release 1.4's drop map has its worst regions in the north-east corner, 11.7 to 14.0 mV on VDD, where M7 carries 16% of the lateral current. The new straps take about 13% of the M7 tracks, and 15.8% of release 1.4's M7 wiring lay where they go, so the first layout's global route is read for M7 use and overflow over the context stacks beside release 1.4's. The grid was judged before the first layout on release 1.4's routed layout, with the grid drawn anew and sign-off's drop analysis at release 1.4's power (``make l8-950-grid-trial``). Release 1.4's own grid drawn that way gives sign-off's figures again, 1.99% on VDD and 1.72% on VSS (``l8_950_grid_base``). With the second set of M7 pairs the worst drop is 1.57% on VDD, at pair 3's upper context macro, and 1.24% on VSS (``l8_950_grid_m7``), 21% and 28% less at release 1.4's power of 28.87 mW, which leaves room for the 12% of the worst case. The drop is mapped by region with ``scripts/drop_map.py``.
+
+**Clock tree, spares and scan.** These are release 1.4's: the trunk of BUFx12f SLVT repeaters, the pair and unit gates, the delayed root leaves, every tree buffer SLVT, and the control tree trimmed to the core tree's latency. Release 1.4 read 319 ps and 38 ps, so the goals of 335 ps and 70 ps are met if the grade's tree comes within 16 ps and 32 ps of it. Sign-off's port skew is limited to 5% of the period, 52.6 ps at 1.052 ns against 58.8 ps at 1.176 ns, which release 1.4's first layout missed by 0.02 ps before its root leaves were delayed. The return register and its data, now ahead of the root gate, join the root leaves that the tree step delays. The spare sets follow release 1.2's rules on the same core, 32 sets with every flop within 20 um of a complete set, and eight chains of 912 or 913 flops.
+
+**Goals.** Setup at SS at least +30 ps, hold at FF at least +10 ps in both modes, and IR drop at most 2.16% on each rail, set in ``signoff/ahe_l8_950.toml`` before the first run, and from the locked limits eight lanes, at most 3.0 cycles a hit, and a die of at most 17,600 um\ :sup:`2`. If 950 MHz is missed after three attempts, each for a cause read in the reports, the best routed layout stays listed with its figure, and the grade is not signed off.
+
 Clock tree
 ----------
 

@@ -1,20 +1,20 @@
 {
   "top": "ahe",
   "files": [
-    "build/l8/source/src/rtl/ahe_pkg.sv",
-    "build/l8/source/src/rtl/ahe_clock_gate.sv",
-    "build/l8/source/src/rtl/ahe_ucode_ram.sv",
-    "build/l8/source/src/rtl/ahe_ctx_ram.sv",
-    "build/l8/source/src/rtl/ahe_stage_ram.sv",
-    "build/l8/source/src/rtl/ahe_row_queue.sv",
-    "build/l8/source/src/rtl/ahe_lane.sv",
-    "build/l8/source/src/rtl/ahe_lane_pair.sv",
-    "build/l8/source/src/rtl/ahe_intake.sv",
-    "build/l8/source/src/rtl/ahe_sequencer.sv",
-    "build/l8/source/src/rtl/ahe_texel_port.sv",
-    "build/l8/source/src/rtl/ahe_verdict_port.sv",
-    "build/l8/source/src/rtl/ahe_ctl.sv",
-    "build/l8/source/src/rtl/ahe.sv"
+    "build/l8_950/source/src/rtl/ahe_pkg.sv",
+    "build/l8_950/source/src/rtl/ahe_clock_gate.sv",
+    "build/l8_950/source/src/rtl/ahe_ucode_ram.sv",
+    "build/l8_950/source/src/rtl/ahe_ctx_ram.sv",
+    "build/l8_950/source/src/rtl/ahe_stage_ram.sv",
+    "build/l8_950/source/src/rtl/ahe_row_queue.sv",
+    "build/l8_950/source/src/rtl/ahe_lane.sv",
+    "build/l8_950/source/src/rtl/ahe_lane_pair.sv",
+    "build/l8_950/source/src/rtl/ahe_intake.sv",
+    "build/l8_950/source/src/rtl/ahe_sequencer.sv",
+    "build/l8_950/source/src/rtl/ahe_texel_port.sv",
+    "build/l8_950/source/src/rtl/ahe_verdict_port.sv",
+    "build/l8_950/source/src/rtl/ahe_ctl.sv",
+    "build/l8_950/source/src/rtl/ahe.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,8 +44,8 @@
   "bench": {
     "top": "ahe_tb",
     "files": [
-      "build/l8/source/src/tb/ahe_model.sv",
-      "build/l8/source/src/tb/ahe_tb.sv"
+      "build/l8_950/source/src/tb/ahe_model.sv",
+      "build/l8_950/source/src/tb/ahe_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -67,7 +67,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/l8/source/src/tb/ahe_model.sv",
+  "model": "build/l8_950/source/src/tb/ahe_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64"

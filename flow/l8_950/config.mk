@@ -18,4 +18,7 @@ export PDN_TCL = $(GRADE_DIR)/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RESPIN_DIR)/scan_stitch.tcl
 
 # clock tree
+# The repairs after the tree and the global route aim at the goal's 30 ps,
+# since at 1.052 ns the repair at zero left paths between 0 and 30 ps.
+export SETUP_SLACK_MARGIN = 30
 export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/l8_950/ahe_flow.sdc
