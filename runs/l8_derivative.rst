@@ -18,7 +18,7 @@ Coverage and mutants, sign-off on the 8-lane bench (``build/signoff/l8``)::
    all       90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
    control   70 % (at least 70), 14 of 20 caught (2 others proved equivalent)
 
-The control draw passes at its bar exactly. Its six survivors and the three over all modules are listed below; none has a better test yet, since the bench is locked and no patch of the derivative's bench was written for them.
+The control draw passes at its bar exactly. Its six survivors and the three over all modules are listed below as release 1.4 first signed them off. The derivative's bench patch ``eco/l8_tb.patch`` later killed three of them and explained five more, and release 1.4 was signed off again on that bench (``l8_mutants.rst``).
 
 .. list-table:: Surviving mutants of the 8-lane draw (``build/signoff/l8/mutants/mutants.csv``)
    :header-rows: 1
@@ -266,4 +266,4 @@ Clean build
 
 The derivative's ``record`` check passed 22 of 22 items, and every own check of ``make l8-signoff`` passed with the figures above. ``lock`` is not applicable in a clone outside the project's folder; ``signoff lock`` in the working tree passes. ``.ci/run`` passed in another fresh clone of the same commit in 10.5 minutes, beside the sign-off run.
 
-Not run or not checked here: a fix with the derivative's spare cells, a level above that reads its views, and a better test for the nine surviving mutants of the 8-lane draw.
+Not run or not checked here: a fix with the derivative's spare cells, and a level above that reads its views. The nine surviving mutants of the 8-lane draw are taken up in ``l8_mutants.rst``.
