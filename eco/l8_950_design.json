@@ -63,7 +63,7 @@
       "+test=programs",
       "+test=stray",
       "+test=partial",
-      "+test=hazards"
+      "+test=hazards,slots"
     ]
   },
   "spec": "doc/interface.rst",

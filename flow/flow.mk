@@ -11,6 +11,7 @@ SDC_FILES = $(wildcard constraints/*.sdc) $(FLOW_EXTRA_SDC_FILES)
 
 # constraints of the flow and of the timing views, which a grade replaces
 FLOW_CONSTRAINTS ?= constraints/ahe_flow.sdc
+SYNTH_CONSTRAINTS ?= $(FLOW_CONSTRAINTS)
 VIEW_CONSTRAINTS ?= constraints/ahe_views.sdc
 VIEW_MODE_CONSTRAINTS ?= constraints
 
@@ -68,11 +69,11 @@ FORCE:
 
 # synthesis
 $(FLOW_BUILD)/synth.stamp: FORCE
-	$(call content_stamp,$@,$(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT_FILE) $(SDC_FILES),$(SYNTH_LIB_FILES) $(SYNTH_EXE))
+	$(call content_stamp,$@,$(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT_FILE) $(SDC_FILES),$(SYNTH_LIB_FILES) $(SYNTH_EXE) $(SYNTH_CONSTRAINTS))
 
 $(FLOW_BUILD)/synth/ahe.v: $(FLOW_BUILD)/synth.stamp
 	@mkdir -p $(FLOW_LOGS)
-	$(SYNTH_CMD) $(FLOW_BUILD)/synth $(RTL_LIST) $(FLOW_CONSTRAINTS) > $(FLOW_LOGS)/synth.log 2>&1 \
+	$(SYNTH_CMD) $(FLOW_BUILD)/synth $(RTL_LIST) $(SYNTH_CONSTRAINTS) > $(FLOW_LOGS)/synth.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
 	@$(call SYNTH_SDC_READ,$(FLOW_LOGS)/synth.log) || { echo "synthesis did not take every constraint"; rm $@; exit 1; }
 	grep -E '^=== |cells$$' $(FLOW_BUILD)/synth/synth_cells.rpt | paste - - | awk '$$4 ~ /^[0-9]+$$/ { print "cells", $$2, $$4 }'

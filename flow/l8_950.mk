@@ -12,8 +12,13 @@ L950_FLOORPLAN_SCRIPTS = flow/l8/config.mk flow/l8_950/config.mk flow/l8_950/out
   flow/l8_950/frozen_pins.tcl flow/respin/pdn.tcl flow/l8_950/pdn.tcl
 L950_PLACE_SCRIPTS = flow/respin/scan_stitch.tcl flow/respin/spares.tcl flow/respin/place_post.tcl
 L950_CTS_SCRIPTS = flow/respin/cts_post.tcl flow/l8/cts_post.tcl
+# Synthesis takes release 1.4's constraints, whose ports are the grade's and
+# whose clock is 1.176 ns. At 1.052 ns it built 8,267 um2, 53.74% of the fixed
+# core against the floorplan's 53.5% at most, and the layout's repair closes
+# the faster clock.
+L950_SYNTH_CONSTRAINTS = constraints/ahe_flow.sdc
 L950_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(L950_BUILD) FLOW_CONFIG=flow/l8_950/config.mk \
-  RTL_LIST=$(L950_RTL_LIST) FLOW_CONSTRAINTS=$(L950_CONSTRAINTS)/ahe_flow.sdc VIEW_CONSTRAINTS=$(L950_CONSTRAINTS)/ahe_views.sdc \
+  RTL_LIST=$(L950_RTL_LIST) SYNTH_CONSTRAINTS=$(L950_SYNTH_CONSTRAINTS) FLOW_CONSTRAINTS=$(L950_CONSTRAINTS)/ahe_flow.sdc VIEW_CONSTRAINTS=$(L950_CONSTRAINTS)/ahe_views.sdc \
   VIEW_MODE_CONSTRAINTS=$(L950_CONSTRAINTS) FLOW_EXTRA_SDC_FILES='$(wildcard $(L950_CONSTRAINTS)/*.sdc)' \
   FLOW_FLOORPLAN_EXTRA='$(L950_FLOORPLAN_SCRIPTS)' FLOW_PLACE_EXTRA='$(L950_PLACE_SCRIPTS)' FLOW_CTS_EXTRA='$(L950_CTS_SCRIPTS)' \
   ECO_HOLD_MARGIN=$(L8_ECO_HOLD_MARGIN) ECO_REPAIR_TCL=$(L8_ECO_REPAIR)
