@@ -310,7 +310,7 @@ The plan's section on the 950 MHz grade was read before the grade's first layout
    * - E2
      - On the fixed core the window of 53.0 +/- 0.5% is 8,675 to 8,840 um\ :sup:`2` of scan netlist, and the grade's netlist stands near its top with no fallback planned.
      - medium
-     - The plan gives the window in um\ :sup:`2`, the 0.08 point left, and synthesis at 1.176 ns with the grade's ports as the fallback.
+     - The plan gives the window in um\ :sup:`2` and synthesis at 1.176 ns with the grade's ports as the fallback. The fallback was taken once the return patch brought the netlist to 53.74%, and gives 53.25%.
      - ``check-outline`` in continuous integration and in the grade's sign-off target
    * - E3
      - The port budgets left out the gap between the reference register, which counts the budget, and the capturing register, about 55 to 60 ps on release 1.4's tree, so they were 50 to 60 ps too generous (``tex_req_ready`` into the queue's count read -40.8 ps routed against -12 ps with ideal clocks).
@@ -325,7 +325,7 @@ The plan's section on the 950 MHz grade was read before the grade's first layout
    * - E5
      - ``tex_rsp_valid`` into the root gate's enable had 77 ps for a 116 um crossing, an input buffer and an OR, and read -28.4 ps, so the +30 ps goal was out of reach by repair. The section said that no path needs a change of RTL.
      - high
-     - ``eco/texel_return_rtl.patch`` puts the return register and the return data's gate on the free clock and takes ``tex_rsp_valid`` out of the root and texel-port gate enables. The ports and registers behave cycle for cycle as before.
+     - ``eco/texel_return_rtl.patch`` puts the return register and the return data's gate on the free clock and takes ``tex_rsp_valid`` out of the root and texel-port gate enables. The bench passes with the same 2.898 cycles a hit, and no sequential proof between the two sources was made.
      - the locked bench and sign-off's gate-level, equivalence and mutant checks on the grade's sources, sign-off's setup check
    * - E6
      - The microcode banks lead the registers by 21 to 26 ps, not the 35 to 80 ps that the section assumed, since the lead is bounded by the banks' input slack, and the warp select into the address reads +23.2 ps routed, not +67 ps.

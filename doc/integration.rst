@@ -33,6 +33,10 @@ Releases
      - ``l8_derivative_shift_inputs``, the 8-lane derivative ``ahe_l8``, a part of its own on its own die
      - ``DECERR``, ``TEX_DEFER``
      - ``make release-1.4``, in ``build/l8/views/``
+   * - 1.5
+     - ``l8_950_synth_1176``, the 950 MHz grade ``ahe_l8_950`` of the 8-lane part, on release 1.4's die and pins
+     - ``DECERR``, ``TEX_DEFER``
+     - ``make release-1.5``, in ``build/l8_950/views/``
 
 Release 1.1 carries one change. A read or write of an unmapped address completes with ``DECERR``, so that a driver can tell a hole in the address map from a refused access, which still answers ``SLVERR``. The interface specification gives the response of every access (AXI4-Lite registers). The ECO keeps the outline, the pins and their order, the power grid, the clock tree and the place of every cell of release 1.0. It adds 49 cells and removes 2, all in the control unit's response logic and the busy signal that it reads, and reroutes 138 nets. Sign-off found the outline, the pins and their order unchanged, and its worst slacks of release 1.1 differ from those of 1.0 by less than 1 ps (``runs/eco_decerr.rst``). The figures below are of release 1.0 and hold for release 1.1 unless a figure of ``l10_decerr_eco`` is given beside them.
 
@@ -41,6 +45,8 @@ Release 1.2 has the function of release 1.1 in a new layout with the die, every 
 Release 1.3 adds ``TEX_DEFER``, ``CTRL`` bit 1, with which software stops new texel fetches (interface specification, Texel deferral). It changes only wires on M1 to M7 and the vias between them: every cell, tap and filler of release 1.2 keeps its place and size, and the supply straps and their vias on V7 to M9 are unchanged, so release 1.2's LEF, pins and grid serve release 1.3 as they are. Fourteen spare cells of the sets ``spare_4_0`` and ``spare_6_0`` now carry logic, and 30 complete sets are left for a later fix. The spare flop that holds the bit is a sink of the control clock and sits on scan chain 4, as its 724th flop, between ``u_ctl.w_data[5]`` and ``u_ctl.w_data[4]``, so the chain order of release 1.2 changes at that hop alone. Release 1.3's Liberty views give its port timing.
 
 Release 1.4 is a second part, the 8-lane derivative ``ahe_l8``, with release 1.3's function and registers, eight lanes (the ``LANES`` register reads 8) and 12 macros. It is not a replacement for the 10-lane block: its die, pins, grid, clock arrivals and scan chains are its own, and the section on the derivative below gives them. Its hand-off views, written by ``make release-1.4``, give its port timing.
+
+Release 1.5 is the 8-lane part at 950 MHz, ``ahe_l8_950``, which can take release 1.4's place: its die, core, signal pins and pin order are release 1.4's, and the section on the grade below gives what differs.
 
 .. list-table:: Release 1.2 against release 1.0 (sign-off)
    :header-rows: 1
@@ -305,6 +311,40 @@ The east column, beyond x = 120 um, has no bump of its own, and the worst static
      - eight, of 912 or 913 flops, in the order of its own flow (``scan_chains.txt`` among the reports in ``build/l8``)
    * - throughput at full load, eight lanes
      - 2.898 cycles a hit
+
+The 950 MHz grade
+-----------------
+
+``ahe_l8_950`` is release 1.4's part with ``core_clk`` at 1.052 ns and ``ctl_clk`` at 2.104 ns, built by ``make release-1.5`` from the layout ``l8_950_synth_1176`` (``runs/l8_950.rst``). Its LEF equals release 1.4's in size, 164.954 by 103.906 um, and in every signal pin's name, layer, shape and place, which sign-off's frozen check holds against release 1.4's routed layout, so a level that holds release 1.4's abstract can place the grade in its stead. The supply pins are release 1.4's M9 straps. Inside the block a second set of M7 straps stands halfway between release 1.4's, every 5.4 um, and the bumps, their grid and its origin are unchanged.
+
+The grade has its own Liberty views at SS and FF and its own SDC files for each mode and corner, written from the grade's constraints at 1.052 ns (``constraints/l8_950``). The port budgets are the same in picoseconds as release 1.4's: 500 ps on the traversal links, 640 ps on the texel links and 940 ps on AXI4-Lite, counted from the registers' mean clock arrival. A level above must take the grade's clock arrivals and pin timing from its own views, since its clock tree and cells differ from release 1.4's. Scan shifts at 100 MHz as before, in eight chains of 912 or 913 flops, in an order of the grade's own that the stitch report of its flow (``scan_chains.txt`` in ``build/l8_950``) gives.
+
+One change of RTL is inside the block. The texel return register and the gate of the return data run on the free-running core clock, as ``tex_rsp_ready`` already did, and ``tex_rsp_valid`` no longer opens the root clock gate. The texture L1 sees the same behaviour at the pins: ``tex_rsp_ready`` is high whenever the core domain is out of reset, and a return is taken at the edge at which it is valid.
+
+.. list-table:: The grade beside release 1.4 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - core and control clocks
+     - 1.176 and 2.352 ns
+     - 1.052 and 2.104 ns
+   * - setup at SS, hold at FF (``func`` / ``shift``)
+     - +62.3 ps, +10.9 / +11.2 ps
+     - +60.2 ps, +12.6 / +12.6 ps
+   * - power at full load, TT
+     - 28.87 mW
+     - 30.53 mW, of which 16.24 mW in the macros at their specified power
+   * - leakage at TT
+     - 0.068 mW
+     - 0.103 mW
+   * - static drop at full load, VDD / VSS
+     - 1.99% / 1.72%
+     - 1.61% / 1.33%
+   * - idle and quarter-load cell power (own check, TT)
+     - 0.140 and 3.720 mW
+     - 0.204 and 4.228 mW
 
 Clocks
 ------

@@ -574,7 +574,7 @@ Release 1.5: the 950 MHz grade
 
 Release 1.5 is the 8-lane part at 950 MHz, ``ahe_l8_950``, which chip integration can put in place of release 1.4. Its constraints in ``constraints/l8_950`` differ from release 1.4's in the functional clocks alone: ``core_clk`` at 1.052 ns and ``ctl_clk`` at 2.104 ns, divided upstream with aligned edges as before. Scan shift stays at 100 MHz, and the port budgets stay in picoseconds, 500 ps on the traversal links, 640 ps on the texel links and 940 ps on AXI4-Lite, since the neighbours' wires set them. The flow is release 1.4's in its own folder, ``build/l8_950`` (``make release-1.5``). The die, core and signal pins are taken from release 1.4's routed layout (``flow/l8_950/frozen_outline.tcl`` and ``frozen_pins.tcl``, written by ``make l8-950-frozen`` and committed), as release 1.2 took release 1.0's, and sign-off's frozen check holds the result to that layout.
 
-**Sources.** The grade's sources are release 1.4's with one more patch, ``eco/texel_return_rtl.patch``, for the one path that sizing, threshold and placement cannot close. The root clock gate's enable took ``tex_rsp_valid`` straight from the east pins, so the texel return had to cross 116 um from its pin to the root gate near the centre of the die within its own cycle. That gate sees the clock about 255 ps before the registers' mean arrival, from which the 640 ps budget counts, so the path had 1,052 - 640 - 35 - 46 (the gate's setup) - 255 = 77 ps for the input buffer, the wire and the enable's OR, and took 106 ps on release 1.4's routed layout (-28.4 ps). The patch puts the return register and the return data's gate on the free-running core clock, as the return ready already is, and takes ``tex_rsp_valid`` out of the root and texel-port gate enables. The registered return is already part of the texel port's busy term, so both gates open for the cycle after a return as before. A return that meets an idle block is captured at the same edge as before, and every other register that the two gates clock holds its value in that cycle, since none of them reads the return pins. The ports and every register that the interface specification gives behave cycle for cycle as in release 1.4, which the locked bench confirms with the same 2.898 cycles a hit. Both fixed rules are untouched. Synthesis reads the grade's constraints, and gives 8,203.2 um\ :sup:`2`, which with every flop at its scan twin's area fills 53.42% of the fixed core (``check-outline``). The floorplan check allows 53.0 +/- 0.5%, 8,675 to 8,840 um\ :sup:`2` of scan netlist on the core of 16,523 um\ :sup:`2`, so 0.08 point is left. Should a later netlist exceed it, synthesis at 1.176 ns with the grade's ports (release 1.4's netlist, 53.21%) is the fallback, with 1.052 ns closed by the layout's repair.
+**Sources.** The grade's sources are release 1.4's with one more patch, ``eco/texel_return_rtl.patch``, for the one path that sizing, threshold and placement cannot close. The root clock gate's enable took ``tex_rsp_valid`` straight from the east pins, so the texel return had to cross 116 um from its pin to the root gate near the centre of the die within its own cycle. That gate sees the clock about 255 ps before the registers' mean arrival, from which the 640 ps budget counts, so the path had 1,052 - 640 - 35 - 46 (the gate's setup) - 255 = 77 ps for the input buffer, the wire and the enable's OR, and took 106 ps on release 1.4's routed layout (-28.4 ps). The patch puts the return register and the return data's gate on the free-running core clock, as the return ready already is, and takes ``tex_rsp_valid`` out of the root and texel-port gate enables. The registered return is already part of the texel port's busy term, so both gates open for the cycle after a return as before. A return that meets an idle block is captured at the same edge as before, and every other register that the two gates clock holds its value in that cycle, since none of them reads the return pins. The ports and every register that the interface specification gives are meant to behave cycle for cycle as in release 1.4. The bench passes on the grade's sources with the same 2.898 cycles a hit, which shows it in simulation, and no sequential proof between the two sources was made. Both fixed rules are untouched. The floorplan check allows 53.0 +/- 0.5% of the scan netlist on the fixed core of 16,523 um\ :sup:`2`, 8,675 to 8,840 um\ :sup:`2`. Synthesis at 1.052 ns gave 8,203.2 um\ :sup:`2` (53.42%) before the return patch and 8,266.6 um\ :sup:`2` (53.74%) with it, over the window, so the grade is synthesized with release 1.4's constraints, whose ports are the grade's and whose clock is 1.176 ns. That gives 8,177.3 um\ :sup:`2` and 53.25% (``check-outline``), and the layout's repair closes 1.052 ns with the grade's constraints.
 
 **Budgets at 1.052 ns.** Setup is read at SS with the derates and uncertainty of release 1.4, and a register's setup time is 17 to 31 ps. A port budget counts from the mean clock arrival at the registers, so a port path also loses the gap between that reference and its own register's clock, about 55 to 60 ps for a register on release 1.4's tree and about 255 ps for the root gate. The right column reads release 1.4's routed layout (``l8_derivative_shift_inputs``) at the new period with propagated clocks and its extracted parasitics (``make path-classes``), before any repair for it. It has a worst slack of -70.5 ps, a total of -3,214 ps, 119 failing endpoints and 256 under the goal of +30 ps.
 

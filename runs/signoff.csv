@@ -57,6 +57,26 @@ ahe_l8,setup_slack_ns,0.062256
 ahe_l8,synth_cells,29718
 ahe_l8,timed_endpoints,32570
 ahe_l8,wire_length_um,346386
+ahe_l8_950,bench_cycles_per_hit,2.898
+ahe_l8_950,bench_full_cycles_per_hit,2.898
+ahe_l8_950,bench_lanes,8
+ahe_l8_950,bench_quarter_cycles_per_hit,11.596
+ahe_l8_950,bench_window_end_ns,1951.99
+ahe_l8_950,bench_window_start_ns,781.11
+ahe_l8_950,cell_area_um2,5740.96
+ahe_l8_950,core_area_um2,16523
+ahe_l8_950,cycles_per_hit,2.898
+ahe_l8_950,die_area_um2,17139.7
+ahe_l8_950,excepted_endpoints,0
+ahe_l8_950,exceptions,2
+ahe_l8_950,hold_slack_ns,0.012638
+ahe_l8_950,lanes,8
+ahe_l8_950,period_ns,1.052
+ahe_l8_950,power_mw,30.5281
+ahe_l8_950,setup_slack_ns,0.060155
+ahe_l8_950,synth_cells,29801
+ahe_l8_950,timed_endpoints,32570
+ahe_l8_950,wire_length_um,349038
 ahe_metal,bench_cycles_per_hit,2.346
 ahe_metal,bench_full_cycles_per_hit,2.346
 ahe_metal,bench_lanes,10

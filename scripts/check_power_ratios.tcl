@@ -25,7 +25,8 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# clock network: buffers, inverters and clock gates reached from the clock ports
+# clock network: buffers, inverters, clock inverters and clock gates reached
+# from the clock ports
 set block [ord::get_db_block]
 set clock_cells {}
 set nets {}
@@ -43,7 +44,7 @@ while {[llength $nets]} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [dict exists $clock_cells [$inst getName]]} continue
-    if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|HB|ICG|CKINV|CKBUF)} [[$inst getMaster] getName]]} continue
     dict set clock_cells [$inst getName] 1
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
