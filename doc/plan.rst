@@ -617,11 +617,11 @@ Release 1.5 is the 8-lane part at 950 MHz, ``ahe_l8_950``, which chip integratio
 
 The lanes' multiply stages, whose ripple of ``FAx1`` cells is all LVT, the event counters that count on a handshake input, the resets and the gate enables are the failing classes. Each gains 15 to 19% of its cell delay in SLVT, which with sizing covers all but the texel return into the root gate, whose budget is spent in wire. The microcode banks lead the registers by only 21 to 26 ps, since the tree step's lead is bounded by their inputs' slack, and at FF the banks' hold relies on a lead of about 35 ps. Hold cells stand on 43 of release 1.4's failing endpoints, so the grade's repairs keep a setup margin of the goal's 30 ps (``SETUP_SLACK_MARGIN``) and the hold repair may not break it.
 
-**Thresholds.** Logic stays LVT, and the repair after placement and after the tree swaps cells to SLVT on the paths that its timing report names, together with sizing and buffering. No cell class or unit is made SLVT as a whole. The tree's buffers are SLVT as in release 1.4. The SLVT share is reported with the leakage it adds at TT and SS and its effect on the idle ratio, beside release 1.4's 3.2%, 0.068 mW of leakage at TT and 1.1% idle ratio. The specification allows 35%. About 2,000 cells on failing paths (7% of the logic) is the expectation, and a share over 15% would show that the repair is spending threshold where sizing would do.
+**Thresholds.** Logic stays LVT, and the repair after placement and after the tree swaps cells to SLVT on the paths that its timing report names, together with sizing and buffering. No cell class or unit is made SLVT as a whole. The tree's buffers are SLVT as in release 1.4. The SLVT share is reported with the leakage it adds at TT and SS and its effect on the idle ratio, beside release 1.4's 3.2%, 0.068 mW of leakage at TT and 1.1% idle ratio. The specification allows 35%. About 2,000 cells on failing paths (7% of the logic) is the expectation, and a share over 15% would show that the repair is spending threshold where sizing would do. The routed grade holds 10.5% SLVT cells, 0.103 mW of leakage at TT and an idle ratio of 1.4% (``l8_950_synth_1176``).
 
 **Power and drop.** Dynamic power of the cells scales with the clock, by 1.052 / 1.176, 11.8% more. Release 1.4's 28.87 mW holds 12.65 mW in the cells and 16.22 mW in the macros, 16.0 mW of it their specified power. With the macros' figure fixed in the limits, the grade should read about 30.4 mW at full load, 5% more, and release 1.4's grid about 2.09% of drop. If the macros' power also scaled with the clock, as a real macro's would, the block would read 32.3 mW, 12% more, and release 1.4's 1.99% of drop on VDD would become about 2.23%, over the goal of 2.16%. The grid is planned for that case. M8 and M9 are full already (2.0 um straps, the widest M8 allows, in pairs every 6 um), and the bump origin is fixed, so the grade adds M7 straps: a second set of M7 pairs halfway between release 1.4's, every 5.4 um (``flow/l8_950/pdn.tcl``). On release 1.0's routed layout the same M7 straps took the worst drop from 1.52% to 1.35%, 11% less (``l10_grid_m7_dense``), for about 12% of the M7 tracks. Release 1.4's drop map has its worst regions in the north-east corner, 11.7 to 14.0 mV on VDD, where M7 carries 16% of the lateral current. The new straps take about 13% of the M7 tracks, and 15.8% of release 1.4's M7 wiring lay where they go, so the first layout's global route is read for M7 use and overflow over the context stacks beside release 1.4's. The grid was judged before the first layout on release 1.4's routed layout, with the grid drawn anew and sign-off's drop analysis at release 1.4's power (``make l8-950-grid-trial``). Release 1.4's own grid drawn that way gives sign-off's figures again, 1.99% on VDD and 1.72% on VSS (``l8_950_grid_base``). With the second set of M7 pairs the worst drop is 1.57% on VDD, at pair 3's upper context macro, and 1.24% on VSS (``l8_950_grid_m7``), 21% and 28% less at release 1.4's power of 28.87 mW, which leaves room for the 12% of the worst case. The drop is mapped by region with ``scripts/drop_map.py``.
 
-**Clock tree, spares and scan.** These are release 1.4's: the trunk of BUFx12f SLVT repeaters, the pair and unit gates, the delayed root leaves, every tree buffer SLVT, and the control tree trimmed to the core tree's latency. Release 1.4 read 319 ps and 38 ps, so the goals of 335 ps and 70 ps are met if the grade's tree comes within 16 ps and 32 ps of it. Sign-off's port skew is limited to 5% of the period, 52.6 ps at 1.052 ns against 58.8 ps at 1.176 ns, which release 1.4's first layout missed by 0.02 ps before its root leaves were delayed. The return register and its data, now ahead of the root gate, join the root leaves that the tree step delays. The spare sets follow release 1.2's rules on the same core, 32 sets with every flop within 20 um of a complete set, and eight chains of 912 or 913 flops.
+**Clock tree, spares and scan.** These are release 1.4's: the trunk of BUFx12f SLVT repeaters, the pair and unit gates, the delayed root leaves, every tree buffer SLVT, and the control tree trimmed to the core tree's latency. Release 1.4 read 319 ps and 38 ps, so the goals of 335 ps and 70 ps are met if the grade's tree comes within 16 ps and 32 ps of it. Sign-off's port skew is limited to 5% of the period, 52.6 ps at 1.052 ns against 58.8 ps at 1.176 ns, which release 1.4's first layout missed by 0.02 ps before its root leaves were delayed. The return register and its data, now ahead of the root gate, are among the registers that the tree step may delay as root leaves. On the routed grade the earliest register, ``u_intake.hit_ready``, sees the clock at 253.5 ps and the latest at 321.0 ps, 67.5 ps of skew (``l8_950_synth_1176``). The spare sets follow release 1.2's rules on the same core, 32 sets with every flop within 20 um of a complete set, and eight chains of 912 or 913 flops.
 
 **Goals.** Setup at SS at least +30 ps, hold at FF at least +10 ps in both modes, and IR drop at most 2.16% on each rail, set in ``signoff/ahe_l8_950.toml`` before the first run, and from the locked limits eight lanes, at most 3.0 cycles a hit, and a die of at most 17,600 um\ :sup:`2`. If 950 MHz is missed after three attempts, each for a cause read in the reports, the best routed layout stays listed with its figure, and the grade is not signed off.
 
