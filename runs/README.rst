@@ -438,5 +438,11 @@ Each release was built and signed off by ``make signoff SIGNOFF_ARGS=--release``
    * - ``9b59aa6``
      - ``.ci/run``
      - passed in 9.1 minutes, with nothing beside it; release 1.4 is declared in this commit
+   * - ``7dc1640``
+     - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 to 1.5)
+     - exit 0 in 199 minutes, beside a continuous-integration run for its first 16 minutes: SIGNOFF PASS with the ``record`` check for all six configurations, the routed DEFs of releases 1.0, 1.2, 1.3, 1.4 and 1.5 byte for byte those of the working builds (``l10_scan_by_leaf``, ``l10_respin_eco_margin``, ``l10_texdefer_metal``, ``l8_derivative_shift_inputs`` and ``l8_950_synth_1176``), every own check passed (``l8_950.rst``). Release 1.5 is declared on it
+   * - ``7dc1640``
+     - ``.ci/run``
+     - passed in 15.6 minutes, beside the sign-off run above, with the lock, design and bench checks of ``signoff/ahe_l8_950.toml``, the grade's flow through placement, its floorplan and outline checks and its early sign-off
 
 Each sign-off in these runs gave SIGNOFF PASS, and from ``a64168c`` on each ``record`` check against ``signoff.csv`` passed. Every ``make signoff`` also ran the proof of each routed netlist against its RTL, the own checks and their self-tests, the views check with its bad views and the power runs of each release. The cell count of 35,178 that the README once gave as logic cells is the synthesized netlist's, and sign-off reads 35,111 logic cells on the layout of release 1.0.

@@ -210,6 +210,11 @@ Cells, spares and scan
 
 ``python3 -B scripts/cell_counts.py`` on the routed DEF counts 42,011 cells with taps and 30,020 cells of logic. Per thousand cells with taps there are 96.0 hold buffers and 75.3 repair buffers, against release 1.4's 100.1 and 62.5. Flops behind clock gates stay at 99.5% of 7,335. The spare check holds 32 complete sets, every flop within 20 um of one (the farthest at 18.4 um), and every spare at its place and size from detailed placement. The eight chains hold 912 or 913 flops and shift in the simulation of the stitched netlist.
 
+Clean build
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` ran as a whole in a fresh clone of commit ``7dc1640`` with an empty home and exited 0 in 199 minutes. All six configurations gave SIGNOFF PASS with their ``record`` checks, every own check passed, and the grade's routed DEF was byte for byte that of the working build (sha256 ``fdaf84ec...``), as were those of releases 1.0, 1.2, 1.3 and 1.4. ``.ci/run`` passed beside it in 15.6 minutes.
+
 What was not done
 -----------------
 
