@@ -208,7 +208,7 @@ The worst drop stays in the north-east quarter, now on VDD at pair 3's upper con
 Cells, spares and scan
 ----------------------
 
-``python3 -B scripts/cell_counts.py`` on the routed DEF counts 42,011 cells with taps and 30,020 cells of logic. Per thousand cells with taps there are 96.0 hold buffers and 75.3 repair buffers, against release 1.4's 100.1 and 62.5. Flops behind clock gates stay at 99.5% of 7,335. The spare check holds 32 complete sets, every flop within 20 um of one (the farthest at 18.4 um), and every spare at its place and size from detailed placement. The eight chains hold 912 or 913 flops and shift in the simulation of the stitched netlist.
+``python3 -B scripts/cell_counts.py`` on the routed DEF counts 42,011 cells with taps and 30,020 cells of logic. Per thousand cells with taps there are 96.0 hold buffers and 75.3 repair buffers, against release 1.4's 100.1 and 62.5. Flops behind clock gates stay at 99.5% of 7,335. The spare check holds 32 complete sets, every flop within 20 um of one (the farthest at 18.4 um), 38.7 um\ :sup:`2` of spare cells, 0.66% of the 5,842 um\ :sup:`2` of standard cells that it counts, and every spare at its place and size from detailed placement. The eight chains hold 912 or 913 flops and shift in the simulation of the stitched netlist.
 
 Clean build
 -----------
