@@ -399,9 +399,12 @@ Each release was built and signed off by ``make signoff SIGNOFF_ARGS=--release``
    * - Commit
      - Run
      - Result
+   * - ``afff289``
+     - ``make signoff SIGNOFF_ARGS=--release`` (release 1.0)
+     - passed in 66 minutes, beside a continuous-integration run. Release 1.0 is declared on it
    * - ``802cc63``
-     - ``make signoff`` (release 1.0)
-     - passed in 63 minutes, and 66 minutes in an earlier clone beside a continuous-integration run
+     - ``make signoff SIGNOFF_ARGS=--record`` (releases 1.0 and 1.1)
+     - release 1.0 passed in 63 minutes with nothing beside it, and the ECO then stopped at its register comparison, which commit ``347b9e3`` runs again when it leaves points undecided
    * - ``6bdd8ab``
      - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 and 1.1)
      - exit 0 in 78 minutes (39 and 39)

@@ -1,5 +1,5 @@
 Lane-pair regions released before the clock tree (``l10_regions_released``, ``l10_hold_15``)
-===========================================================================================
+============================================================================================
 
 ``l10_macro_taps`` missed the clock-pin slew at the typical corner by 0.13 ps on three pins of a pair 2 record gate. Its layout showed the cause. The leaf buffers of the upper record banks stood in the 2 um channels between the lane-pair columns, up to 60 um from the registers that they clock. The regions hold each pair's cells in its column through global placement. The tree builder and the repairs after it add cells that belong to no group, and the legalizer keeps every such cell out of every region, so it pushed the leaf buffers out into the channels.
 

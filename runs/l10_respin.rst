@@ -1,5 +1,5 @@
 Release 1.2: a new layout on release 1.0's die and pins (``l10_grid_stock`` to ``l10_respin_eco_margin``)
-========================================================================================================
+=========================================================================================================
 
 Release 1.2 lays out the sources of release 1.1 anew, with the die, the core and every signal pin of release 1.0 taken from its routed layout (``make frozen-outline`` writes them into ``flow/respin/``). Three things change against release 1.0: a power grid with more margin, the placement of the texel port looked at and explained, and spare cells for metal-only fixes. The flow is release 1.0's in every other setting, in its own folder ``build/respin`` (``make release-1.2``).
 
@@ -226,8 +226,13 @@ On the same layout the routed netlist was proved equal to the patched RTL (EQUIV
 ::
 
    CHECK clock_tree PASS insertion 344 ps, skew 75 ps, extracted (limit 350 ps, 80 ps)
+   CHECK scan_shift PASS 8 chains of 1103 to 1104 flops, 64 bits each (limit every chain shifts)
    CHECK power_ratios PASS full 15.615 mW, quarter 4.621 mW, idle 0.178 mW, quarter 29.6%, idle 1.1% (limit idle 15%, quarter 40% of full load)
    CHECK views_lef_reference PASS size and 457 signal pins unchanged, supplies VDD 14 to 29 shapes, VSS 14 to 29 shapes
+
+Sign-off's report of the same layout reads 35,157 logic cells and the clock pins' slew at TT at most 20.7 ps::
+
+   clocks slew/func/TT 20.684 ps (at most 60), g_pair[3].u_pair.g_lane[1].u_lane.b[26]$_DFF_P_/CLK; 0 of 8825 pins over
 
 .. list-table:: Release 1.0 and release 1.2 (sign-off, except where named)
    :header-rows: 1

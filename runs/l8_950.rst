@@ -21,7 +21,7 @@ Release 1.4's routed layout was timed at 1.052 ns with its own parasitics and pr
 The plan's section on the grade gives the budget of each class from these figures. Only the root gate's enable lacked room for repair. It has 77 ps from the texel pins at the east edge to the root gate near the centre, since that gate sees the clock about 255 ps before the registers' mean.
 
 Power grid (``l8_950_grid_base``, ``l8_950_grid_m7``)
-----------------------------------------------------
+-----------------------------------------------------
 
 ``make l8-950-grid-trial`` draws a grid anew on release 1.4's routed layout and runs sign-off's drop analysis on it alone, at release 1.4's power of 28.87 mW. Release 1.4's own grid drawn that way (``L950_GRID_PDN=flow/respin/pdn.tcl``) gave sign-off's figures again, 1.99% on VDD and 1.72% on VSS. With a second set of M7 pairs halfway between release 1.4's the worst drop fell to 1.57% on VDD and 1.24% on VSS. The grade takes that grid. On ``l8_950_synth_1176`` the global route used 22.95% of M7 and 48.08% of M6, against release 1.4's 22.8% and 47.2%, and the readiness check read no overflow (``global route: overflow 0, setup slack 46.1 ps, hold slack 15.0 ps``). Its 21 edges over the adjusted capacity all had free tracks, the tightest at (35.3, 96.9) um over pair 0's context stack.
 
@@ -208,7 +208,26 @@ The worst drop stays in the north-east quarter, now on VDD at pair 3's upper con
 Cells, spares and scan
 ----------------------
 
-``python3 -B scripts/cell_counts.py`` on the routed DEF counts 42,011 cells with taps and 30,020 cells of logic. Per thousand cells with taps there are 96.0 hold buffers and 75.3 repair buffers, against release 1.4's 100.1 and 62.5. Flops behind clock gates stay at 99.5% of 7,335. The spare check holds 32 complete sets, every flop within 20 um of one (the farthest at 18.4 um), 38.7 um\ :sup:`2` of spare cells, 0.66% of the 5,842 um\ :sup:`2` of standard cells that it counts, and every spare at its place and size from detailed placement. The eight chains hold 912 or 913 flops and shift in the simulation of the stitched netlist.
+``python3 -B scripts/cell_counts.py`` on the routed DEF counts 42,011 cells with taps and 30,020 cells of logic. There are 4,033 hold buffers and 3,164 repair buffers, 96.0 and 75.3 per thousand cells with taps, against release 1.4's 100.1 and 62.5. Flops behind clock gates stay at 99.5% of 7,335. The spare check holds 32 complete sets, every flop within 20 um of one (the farthest at 18.4 um), 38.7 um\ :sup:`2` of spare cells, 0.66% of the 5,842 um\ :sup:`2` of standard cells that it counts, and every spare at its place and size from detailed placement. The eight chains hold 912 or 913 flops and shift in the simulation of the stitched netlist.
+
+Own checks and sign-off figures
+-------------------------------
+
+``make l8-950-signoff`` runs the project's checks on the routed grade after sign-off. The own checks read::
+
+   CHECK outline PASS ratio 1.588, utilization 53.25% (limit 1.6 within 1%, 53% within 0.5 point)
+   CHECK vt_share PASS 10.5% SLVT of 38546 cells (limit 35%)
+   CHECK gated_flops PASS 99.5% of 7335 flops gated (limit >= 92%)
+   CHECK clock_tree PASS insertion 321 ps, skew 68 ps, extracted (limit 350 ps, 80 ps)
+   CHECK reset_x PASS 0 unknown control outputs in 129 cycles (limit 0)
+   CHECK scan_shift PASS 8 chains of 912 to 913 flops, 64 bits each (limit every chain shifts)
+   CHECK idle_selects PASS 0 selects in the idle window, 2 context and 1 microcode macros for one hit (limit 0 selects in the idle window, at most 2 context macros and 1 microcode macro for one hit)
+
+Sign-off's report (``build/signoff/l8_950``) gives these figures beside the tables above::
+
+   slack hold/func/SS 0.033664 ns (at least 0), g_pair[1].u_pair.e1_lanes[0]$_DFF_P_/QN to g_pair[1].u_pair.e2_lanes[0]$_DFF_P_/D
+   slack setup/shift/SS 6.4713 ns (at least 0), ctl_rst_n to u_ctl.axi_rdata[30]$_SDFFE_PP0P_/D
+   clocks slew/func/TT 22.743 ps (at most 60), core_in_reset$_DFF_P_/CLK; 0 of 7303 pins over
 
 Clean build
 -----------
