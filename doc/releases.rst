@@ -1,10 +1,10 @@
 Releases
 ========
 
-Viburnum-AHE has been released six times. Releases 1.0 to 1.3 are the 10-lane block ``ahe`` on one die, release 1.4 is the 8-lane part ``ahe_l8`` on a die of its own, and release 1.5 is its 950 MHz grade ``ahe_l8_950`` on release 1.4's die and signal pins. Releases 1.3, 1.4 and 1.5 are the current parts, and the README gives their figures. Each release was declared on a run of ``make signoff SIGNOFF_ARGS=--release`` that passed as a whole in a fresh clone with an empty home, and the clean builds of ``runs/README.rst`` list every such run and the continuous-integration runs beside them.
+Viburnum-AHE has been released six times. Releases 1.0 to 1.3 are the 10-lane block ``ahe`` on one die, release 1.4 is the 8-lane part ``ahe_l8`` on a die of its own, and release 1.5 is its 950 MHz grade ``ahe_l8_950`` on release 1.4's die and signal pins. Releases 1.3, 1.4 and 1.5 are the current parts, and the README gives their figures. Each release rests on a run of ``make signoff SIGNOFF_ARGS=--release`` that passed as a whole in a fresh clone with an empty home, and the clean builds of ``runs/README.rst`` list every such run and the continuous-integration runs beside them. Releases 1.2 to 1.5 were declared on the run that the table names.
 
 .. csv-table::
-   :header: "Release", "Part", "Run", "Record", "Sign-off configuration", "Make target", "Declared on a fresh clone of"
+   :header: "Release", "Part", "Run", "Record", "Sign-off configuration", "Make target", "First release run in a fresh clone of"
 
    "1.0", "``ahe``", "``l10_scan_by_leaf``", "``runs/hold_repair.rst``, ``runs/l10_release.rst``", "``signoff/ahe.toml``", "``make release-1.0``", "``afff289``"
    "1.1", "``ahe``", "``l10_decerr_eco``", "``runs/eco_decerr.rst``", "``signoff/ahe_eco.toml``", "``make release-1.1``", "``6bdd8ab``"
@@ -21,14 +21,14 @@ Release 1.0
 .. image:: ../runs/ahe_layout.png
    :width: 400
 
-Release 1.0 is the routed layout of run ``l10_scan_by_leaf``, built by ``make release-1.0`` into ``build/flow``, whose RTL has been frozen since commit ``6b5e85a``. ``make signoff SIGNOFF_ARGS=--release`` passed in a fresh clone of ``afff289`` in 66 minutes, beside a continuous-integration run. In a fresh clone of ``802cc63``, ``make signoff SIGNOFF_ARGS=--record`` passed release 1.0 in 63 minutes with nothing beside it and then stopped at the ECO's register comparison. The picture shows the standard cells coloured by unit, with the macros and the port sides, on the die of 178.035 by 112.082 um.
+Release 1.0 is the routed layout of run ``l10_scan_by_leaf``, built by ``make release-1.0`` into ``build/flow``, whose RTL has been frozen since commit ``6b5e85a``. It was declared in commit ``52337e0`` on sign-off runs in the working checkout, and ``make signoff SIGNOFF_ARGS=--release`` then passed in a fresh clone of ``afff289`` in 66 minutes, beside a continuous-integration run. In a fresh clone of ``802cc63``, ``make signoff SIGNOFF_ARGS=--record`` passed release 1.0 in 63 minutes with nothing beside it and then stopped at the ECO's register comparison. The picture shows the standard cells coloured by unit, with the macros and the port sides, on the die of 178.035 by 112.082 um.
 
 Release 1.0 left these open. The plan's budget of about 4,000 hold and repair buffers is missed. Each scan hop from one flop's output to the next flop's scan input sits within the repair's 15 ps margin at the fast corner even with no skew, and the wide buses need about 3,300 repair buffers for slew and setup. Three different attempts and their figures are in ``runs/hold_repair.rst``. The bench misses one mutant over all modules and five in control logic, each listed with its reason in ``runs/mutants.rst``. Four of the control survivors can be seen at no port, and the other two survivors are high bits of the verdict counter, which a run would reach only after 2\ :sup:`27` and 2\ :sup:`31` verdicts. Sign-off's RTL comparison leaves some compare points to random simulation, which the project's equivalence job covers by a full proof of the routed netlist against the RTL with ``scan_en`` held at 0. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no devices. Flat timing across a hierarchy does not apply, because the block is flat. Figures of power and IR drop rest on the macros' typical-only views and the specified macro power, so they are estimates.
 
 Release 1.1
 -----------
 
-Release 1.1, run ``l10_decerr_eco``, built by ``make release-1.1`` into ``build/eco``, is a functional ECO on the routed database of release 1.0 that answers an access to an unmapped address with ``DECERR``. Its RTL and bench changes stay as patches in ``eco/``, which make applies to a copy. ``make signoff SIGNOFF_ARGS=--release`` passed for releases 1.0 and 1.1 in a fresh clone of ``6bdd8ab`` in 78 minutes, and again in a fresh clone of ``a64168c`` in 57 minutes after the bench's unmapped writes were strengthened.
+Release 1.1, run ``l10_decerr_eco``, built by ``make release-1.1`` into ``build/eco``, is a functional ECO on the routed database of release 1.0 that answers an access to an unmapped address with ``DECERR``. Its RTL and bench changes stay as patches in ``eco/``, which make applies to a copy. It was declared in commit ``6bdd8ab`` on its ``--record`` sign-off (``runs/eco_decerr.rst``), and ``make signoff SIGNOFF_ARGS=--release`` then passed for releases 1.0 and 1.1 in a fresh clone of ``6bdd8ab`` in 78 minutes, and again in a fresh clone of ``a64168c`` in 57 minutes after the bench's unmapped writes were strengthened.
 
 Release 1.1 leaves open what release 1.0 left open and adds one weakness. 20 of the ECO's 49 cells rebuild the texel unit's busy signal, which the routed layout already has, because the resynthesized tree has another shape and depends on too many registers for the cone's truth-table proof (``runs/eco_decerr.rst``). The proof of the ECO's routed netlist against the patched RTL needs the patched synthesis's stages as hints. With the stages of release 1.0 it was inconclusive after 9 minutes.
 
@@ -55,9 +55,9 @@ Release 1.3 adds these weaknesses. Its first mapping loaded ``TEX_DEFER`` into `
 Release 1.4
 -----------
 
-Release 1.4 is the 8-lane part ``ahe_l8``, run ``l8_derivative_shift_inputs``, built by ``make release-1.4`` into ``build/l8``. It has release 1.3's function with ``LANES`` = 8 and 12 macros, laid out from synthesis on a die of 164.954 by 103.906 um (17,140 um\ :sup:`2`, goal 17,600), with release 1.2's grid, spare rules and tree step. Sign-off's port skew of the core clock is 20.9 ps. There are 100.1 hold buffers and 62.5 repair buffers per thousand cells with taps, against release 1.2's 97.1 and 67.5. ``make signoff SIGNOFF_ARGS=--release`` passed for releases 1.0 to 1.4 in a fresh clone of ``3f13fe0`` in 143 minutes. Release 1.4 was signed off again with ``--record`` on the 8-lane bench of ``eco/l8_tb.patch`` (``runs/l8_mutants.rst``), with its routed DEF byte for byte that of ``l8_derivative_shift_inputs``. The README shows its picture.
+Release 1.4 is the 8-lane part ``ahe_l8``, run ``l8_derivative_shift_inputs``, built by ``make release-1.4`` into ``build/l8``. It has release 1.3's function with ``LANES`` = 8 and 12 macros, laid out from synthesis on a die of 164.954 by 103.906 um (17,140 um\ :sup:`2`, goal 17,600), with release 1.2's grid, spare rules and tree step. Sign-off's port skew of the core clock is 20.9 ps. There are 100.1 hold buffers and 62.5 repair buffers per thousand cells with taps, against release 1.2's 97.1 and 67.5. ``make signoff SIGNOFF_ARGS=--release`` passed for releases 1.0 to 1.4 in a fresh clone of ``3f13fe0`` in 143 minutes. Release 1.4 was signed off again with ``--record`` on the 8-lane bench of ``eco/l8_tb.patch``, on the same routed DEF (``runs/l8_derivative.rst``, and the mutant draws in ``runs/l8_mutants.rst``). The README shows its picture.
 
-Release 1.4 adds these weaknesses. The 8-lane bench instantiates the top without ``AHE_LANES``. Its copy of the RTL sets the top's ``LANES`` default to 8 (``eco/lanes8_rtl.patch``), because sign-off elaborates the top with its defaults and its gate-level runs cannot take a parameter override on a netlist. Its first sign-off caught 90% of the mutants and passed those of control logic at their bar exactly, 70% (14 of 20). The bench patch ``eco/l8_tb.patch`` then killed three of the nine survivors and two of a ``--seed 2`` draw, and five more are traced with no port seeing them, without a proof, since the equivalence tool gave no answer. Two long-counter mutants, ``VERDICT_COUNT`` bit 27 and ``DEFER_COUNT`` bit 18, stay open misses, because no bench run can reach them in its time (``runs/l8_mutants.rst``). Hold at FF keeps +10.9 ps in functional mode and +11.2 ps in shift mode against the goal of 10, and the shift-mode figure needs the ECO's hook that times the AXI inputs from the core tree's reference register. Six bumps feed the die, none in the east column, so the drop of 1.99% is 0.8 point above release 1.2's and 0.17 point under its goal. The tree step delays two root leaves by a cell each to keep the hit and reset registers within the skew goal. Each output whose driver stands far from its pin gets a buffer at the pin, because the layout tool's timing model interpolates a long output wire optimistically. The views check allows 1 ps of optimism, and the largest on the 8-lane part is 0.1 ps. The farthest free point of the core lies 18.5 um from a spare set.
+Release 1.4 adds these weaknesses. The 8-lane bench instantiates the top without ``AHE_LANES``. Its copy of the RTL sets the top's ``LANES`` default to 8 (``eco/lanes8_rtl.patch``), because sign-off elaborates the top with its defaults and its gate-level runs cannot take a parameter override on a netlist. Its first sign-off caught 90% of the mutants and passed those of control logic at their bar exactly, 70% (14 of 20). The bench patch ``eco/l8_tb.patch`` then killed three of the nine survivors and two of a ``--seed 2`` draw, and five more are traced with no port seeing them, without a proof, since the equivalence tool gave no answer. Two long-counter mutants, ``VERDICT_COUNT`` bit 27 and ``DEFER_COUNT`` bit 18, stay open misses, because no bench run can reach them in its time (``runs/l8_mutants.rst``). Hold at FF keeps +10.9 ps in functional mode and +11.2 ps in shift mode against the goal of 10, and the shift-mode figure needs the ECO's hook that times the AXI inputs from the core tree's reference register. Six bumps feed the die, none in the east column (specification, Release 1.4: the 8-lane derivative), so the drop of 1.99% is 0.8 point above release 1.2's and 0.17 point under its goal. The tree step delays two root leaves by a cell each to keep the hit and reset registers within the skew goal. Each output whose driver stands far from its pin gets a buffer at the pin, because the layout tool's timing model interpolates a long output wire optimistically. The views check allows 1 ps of optimism, and the largest on the 8-lane part is 0.1 ps. The farthest free point of the core lies 18.5 um from a spare set (specification, Release 1.4: the 8-lane derivative).
 
 Release 1.5
 -----------
@@ -65,7 +65,7 @@ Release 1.5
 .. image:: ../runs/ahe_l8_950_layout.png
    :width: 400
 
-Release 1.5 is the 950 MHz grade of the 8-lane part, ``ahe_l8_950``, run ``l8_950_synth_1176``, built by ``make release-1.5`` into ``build/l8_950``. It has release 1.4's function with the texel return register on the free clock (``eco/texel_return_rtl.patch``), with ``core_clk`` at 1.052 ns and ``ctl_clk`` at 2.104 ns, laid out anew on release 1.4's die, core, signal pins and pin order, which sign-off's frozen check holds to release 1.4's routed DEF. A second set of M7 straps halves the strap pitch to 5.4 um. Sign-off's port skew of the core clock is 43.6 ps against a limit of 52.6 ps at 1.052 ns. There are 96.0 hold buffers and 75.3 repair buffers per thousand cells with taps. ``make signoff SIGNOFF_ARGS=--release`` passed for releases 1.0 to 1.5 in a fresh clone of ``7dc1640`` in 199 minutes, with the routed DEF byte for byte that of the run (sha256 ``fdaf84ec...``). The picture shows its units on release 1.4's die.
+Release 1.5 is the 950 MHz grade of the 8-lane part, ``ahe_l8_950``, run ``l8_950_synth_1176``, built by ``make release-1.5`` into ``build/l8_950``. It has release 1.4's function with the texel return register on the free clock (``eco/texel_return_rtl.patch``), with ``core_clk`` at 1.052 ns and ``ctl_clk`` at 2.104 ns, laid out anew on release 1.4's die, core, signal pins and pin order, which sign-off's frozen check holds to release 1.4's routed DEF. A second set of M7 straps stands halfway between release 1.4's, every 5.4 um (integration notes, The 950 MHz grade). Sign-off's port skew of the core clock is 43.6 ps against a limit of 52.6 ps at 1.052 ns. There are 96.0 hold buffers and 75.3 repair buffers per thousand cells with taps. ``make signoff SIGNOFF_ARGS=--release`` passed for releases 1.0 to 1.5 in a fresh clone of ``7dc1640`` in 199 minutes, with the routed DEF byte for byte that of the run (sha256 ``fdaf84ec...``). The picture shows its units on release 1.4's die.
 
 Release 1.5 adds these weaknesses. Its sources change the RTL of release 1.4 in one place (``eco/texel_return_rtl.patch``), and that the ports and registers behave as before is shown by the bench, the gate-level runs and the mutant draws in simulation, not by a sequential proof. Its synthesis runs at release 1.4's 1.176 ns, since at 1.052 ns the netlist filled 53.74% of the fixed core against the floorplan's 53.5%, so the repairs of the layout carry the faster clock, and the SLVT share rises from 3.2% to 10.5%, which adds 0.035 mW of leakage at TT. The skew of 67.5 ps keeps 2.5 ps under its goal of 70, between a root-leaf register and the latest multiply register, and sign-off's port skew of 43.6 ps stands under a limit that falls to 52.6 ps at 1.052 ns. Hold at FF keeps +12.6 ps in both modes against the goal of 10. The grid adds M7 straps every 5.4 um for a drop that was planned for macro power that scales with the clock, which sign-off's fixed macro figure does not do.
 
@@ -88,12 +88,12 @@ The README gives the figures of releases 1.3, 1.4 and 1.5. Those of the earlier 
    "Die area (goal)", "20,000 um2", "19,954.5 um2", "19,954.5 um2", "19,954.5 um2"
    "Static IR drop at full load, VDD and VSS (estimate)", "2.4% (1.2: 2.16%, goal)", "2.34%, 2.31%", "2.34%, 2.31%", "1.21%, 1.20%"
    "Power at full load, TT (estimate)", "none", "34.3 mW", "34.3 mW", "34.6 mW"
-   "Flops behind clock gates (own check)", "92%", "100.0%", "100.0%", "99.6%, unused spare flops counted as ungated"
+   "Flops behind clock gates (own check)", "92%", "not recorded", "100.0%", "99.6%, unused spare flops counted as ungated"
    "Idle and quarter-load cell power (own check)", "15% and 40%", "0.8% and 28.9%", "0.8% and 28.9%", "1.1% and 29.6%"
    "Throughput at 8 lanes", "3.0 cycles a hit", "2.346 x 10 / 8 = 2.933", "2.933", "2.933"
    "Scan chains (own check)", "eight, within 1% of their mean", "1,103 or 1,104 flops", "1,103 or 1,104 flops", "1,103 or 1,104 flops"
    "Cells with taps by the router's count, and sign-off's logic cells", "about 50,000, at most 100,000", "49,705 and 35,111", "49,752 and 35,157", "49,062 and 35,157"
-   "Hold and repair buffers (plan's budget, the hold repair's count)", "about 4,000 (1.2: no more than 1.0, goal)", "5,735 and 3,357", "not recorded", "4,710 and 3,314"
+   "Hold and repair buffers (plan's budget, ``make hold-classes``)", "about 4,000 (1.2: no more than 1.0, goal)", "5,735 and 3,357", "not recorded", "4,710 and 3,314"
    "Mutants caught, all and in control logic", "85% of 30, 70% of 20", "96.7% and 75%", "96.7% and 75%", "96.7% and 75%"
    "Cells moved, added and removed, nets rerouted (goal)", "0, 59, 2 and 150", "n/a", "0, 49, 2 and 138", "n/a"
    "Mutants of the ECO's new response logic (own check)", "every one killed", "n/a", "18 of 18 at bench seeds 1 to 4", "n/a"

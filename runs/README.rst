@@ -401,10 +401,10 @@ Each release was built and signed off by ``make signoff SIGNOFF_ARGS=--release``
      - Result
    * - ``afff289``
      - ``make signoff SIGNOFF_ARGS=--release`` (release 1.0)
-     - passed in 66 minutes, beside a continuous-integration run. Release 1.0 is declared on it
+     - passed in 66 minutes, beside a continuous-integration run
    * - ``802cc63``
      - ``make signoff SIGNOFF_ARGS=--record`` (releases 1.0 and 1.1)
-     - release 1.0 passed in 63 minutes with nothing beside it, and the ECO then stopped at its register comparison, which commit ``347b9e3`` runs again when it leaves points undecided
+     - release 1.0 passed in 63 minutes with nothing beside it, and the ECO then stopped at its register comparison, which commit ``347b9e3`` runs again when it leaves points undecided. ``make eco-signoff SIGNOFF_ARGS=--record`` then passed release 1.1 and wrote its rows of ``signoff.csv`` (``eco_decerr.rst``)
    * - ``6bdd8ab``
      - ``make signoff SIGNOFF_ARGS=--release`` (releases 1.0 and 1.1)
      - exit 0 in 78 minutes (39 and 39)

@@ -214,4 +214,4 @@ After that run the mode SDC files were written once for each mode and corner (``
    VIEWS timing shift slow setup 6275.0 against 6275.0
    CHECK views_timing PASS 8 slacks within the tolerance (limit 2.0 ps of sign-off's in build/signoff/metal/report.json)
 
-Release 1.3 is declared on this run. Sign-off's slack check alone on the same routed DEF (``build/signoff/metal_slack_v``, which the views check reads) gives +25.8 ps of hold at SS and +11.9 ps at FF in both modes, and +6,275.0 ps of shift-mode setup at SS. Sign-off's mutant draw on the same patched RTL and bench (``build/signoff/metal``, run on the first mapping's layout) caught 29 of 30 mutants and 15 of 20 in control logic, 96.7% and 75%, as on release 1.0.
+Release 1.3 is declared on this run. Sign-off's slack check alone on the same routed DEF (``build/signoff/metal_slack_v``, which the views check reads) gives +25.8 ps of hold at SS and +11.9 ps at FF in both modes, and +6,275.0 ps of shift-mode setup at SS. Sign-off's mutant draw on the same patched RTL and bench (``build/signoff/metal``, the ``--record`` run in the working build described above) caught 29 of 30 mutants and 15 of 20 in control logic, 96.7% and 75%, as on release 1.0.

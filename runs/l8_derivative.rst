@@ -253,7 +253,7 @@ The own checks on the routed layout
 
 The quarter-load run offers a quarter of the full-load rate that the same run measures at eight lanes first (2.898 x 4 = 11.596 cycles a hit). The power figures of the own check are standard cells alone; sign-off's 28.87 mW adds the macros' specified power.
 
-Sign-off's report of the same layout, from its run with ``--record`` on the 8-lane bench (``build/signoff/l8``), gives these figures beside the tables above::
+Sign-off's report of the same layout, from its run with ``--record`` on the 8-lane bench (``build/signoff/l8``), which read the same routed DEF (sha256 ``38ccf0fd...``), gives these figures beside the tables above::
 
    slack hold/func/SS 0.034701 ns (at least 0), u_texel.u_queue.out_lane[3]$_DFF_P_/QN to u_texel.pending[96]$_SDFFE_PP0P_/SI
    slack setup/shift/SS 6.3956 ns (at least 0), core_rst_n to u_intake.hit_count[30]$_SDFFE_PP0P_/D
