@@ -21,7 +21,7 @@ Release 1.0
 .. image:: ../runs/ahe_layout.png
    :width: 400
 
-Release 1.0 is the routed layout of run ``l10_scan_by_leaf``, built by ``make release-1.0`` into ``build/flow``, whose RTL has been frozen since commit ``6b5e85a``. It was declared in commit ``52337e0`` on sign-off runs in the working checkout, and ``make signoff SIGNOFF_ARGS=--release`` then passed in a fresh clone of ``afff289`` in 66 minutes, beside a continuous-integration run. In a fresh clone of ``802cc63``, ``make signoff SIGNOFF_ARGS=--record`` passed release 1.0 in 63 minutes with nothing beside it and then stopped at the ECO's register comparison. The picture shows the standard cells coloured by unit, with the macros and the port sides, on the die of 178.035 by 112.082 um.
+Release 1.0 is the routed layout of run ``l10_scan_by_leaf``, built by ``make release-1.0`` into ``build/flow``, whose RTL has been frozen since commit ``6b5e85a``. It was declared in commit ``52337e0``. The first run of ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone that the runs record, of ``afff289``, passed in 66 minutes, beside a continuous-integration run. In a fresh clone of ``802cc63``, ``make signoff SIGNOFF_ARGS=--record`` passed release 1.0 in 63 minutes with nothing beside it and then stopped at the ECO's register comparison. The picture shows the standard cells coloured by unit, with the macros and the port sides, on the die of 178.035 by 112.082 um.
 
 Release 1.0 left these open. The plan's budget of about 4,000 hold and repair buffers is missed. Each scan hop from one flop's output to the next flop's scan input sits within the repair's 15 ps margin at the fast corner even with no skew, and the wide buses need about 3,300 repair buffers for slew and setup. Three different attempts and their figures are in ``runs/hold_repair.rst``. The bench misses one mutant over all modules and five in control logic, each listed with its reason in ``runs/mutants.rst``. Four of the control survivors can be seen at no port, and the other two survivors are high bits of the verdict counter, which a run would reach only after 2\ :sup:`27` and 2\ :sup:`31` verdicts. Sign-off's RTL comparison leaves some compare points to random simulation, which the project's equivalence job covers by a full proof of the routed netlist against the RTL with ``scan_en`` held at 0. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no devices. Flat timing across a hierarchy does not apply, because the block is flat. Figures of power and IR drop rest on the macros' typical-only views and the specified macro power, so they are estimates.
 
