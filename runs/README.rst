@@ -450,5 +450,8 @@ Each release was built and signed off by ``make signoff SIGNOFF_ARGS=--release``
    * - ``231b58f``
      - the README's steps for a new user: ``make release-1.4``, release 1.4's views check after sign-off's slack check, and ``make ci``
      - passed in 20 minutes with nothing beside it: release 1.4 in 3 minutes with its routed DEF byte for byte that of ``l8_derivative_shift_inputs``, the slack check and the views check, every view passing, in 4 minutes, and ``make ci`` in 12 minutes. The README then named the packages that ``.ci/run`` installs
+   * - ``f36f321``
+     - ``.ci/run``
+     - passed in 12.9 minutes, with nothing beside it, after the README was cut to the three current parts and the history moved to ``doc/releases.rst``
 
 Each whole sign-off in these runs gave SIGNOFF PASS (the slack check alone in the new user's run is not a sign-off and reports SIGNOFF PARTIAL), and from ``a64168c`` on each ``record`` check against ``signoff.csv`` passed. Every ``make signoff`` also ran the proof of each routed netlist against its RTL, the own checks and their self-tests, the views check with its bad views and the power runs of each release. The cell count of 35,178 that the README once gave as logic cells is the synthesized netlist's, and sign-off reads 35,111 logic cells on the layout of release 1.0.
