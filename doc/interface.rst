@@ -305,7 +305,7 @@ Texel deferral
 AXI4-Lite registers
 -------------------
 
-The port serves one access at a time. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register.
+The port serves one access at a time. A read is waiting from the cycle in which ``ARVALID`` is asserted, and a write from the cycle in which both ``AWVALID`` and ``WVALID`` have been asserted, whether or not the port has taken the address or data yet. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register.
 
 .. list-table::
    :header-rows: 1
