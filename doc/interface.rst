@@ -307,6 +307,8 @@ AXI4-Lite registers
 
 The port serves one access at a time. A read is waiting from the cycle in which ``ARVALID`` is asserted, and a write from the cycle in which both ``AWVALID`` and ``WVALID`` have been asserted, whether or not the port has taken the address or data yet. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register.
 
+Each channel takes its address or data at a control edge at which its valid and ready are both high, and the port holds it until the access completes. ``AWREADY``, ``WREADY`` and ``ARREADY`` are high while the port holds nothing of their channel. The port is idle from the edge at which the previous access's response completes. In each control cycle in which it is idle, the port serves a write whose address and data it holds. Otherwise it serves a read whose address it holds, unless a write is waiting in that cycle. A microcode transfer (an allowed write of ``UCODE_HI``, or an allowed read of ``UCODE_LO`` or ``UCODE_HI``) is also held back until the handshake of the previous transfer with the core domain has ended, and its response rises once the core domain has answered. Every other access that is served in a cycle raises ``BVALID`` or ``RVALID`` at the edge that ends that cycle.
+
 .. list-table::
    :header-rows: 1
 
