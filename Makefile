@@ -6,6 +6,7 @@ include flow/respin.mk
 include flow/metal.mk
 include flow/l8.mk
 include flow/l8_950.mk
+include flow/write_first.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/logic_eco.mk
@@ -16,10 +17,11 @@ include scripts/eco_mutants.mk
 
 # every result from the committed files: release 1.0 and its hand-off views,
 # the ECO of release 1.1 and its views, the new layout of release 1.2, the
-# metal-only ECO of release 1.3 on it, the 8-lane derivative of release 1.4 and
-# its 950 MHz grade of release 1.5
+# metal-only ECO of release 1.3 on it, the 8-lane derivative of release 1.4,
+# its 950 MHz grade of release 1.5, and the metal-only ECOs of releases 1.6 to
+# 1.8 on the three current parts
 .PHONY: all release-1.0 release-1.1
-all: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
+all: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8
 
 release-1.0: gds views
 
@@ -38,7 +40,7 @@ ci-signoff:
 ci-early: ci-flow macro-views
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ahe_place.def -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-ci: ci-signoff ci-early equiv check-reset-x check-idle-selects ci-eco eco-mutants ci-respin ci-metal ci-l8 ci-l8-950
+ci: ci-signoff ci-early equiv check-reset-x check-idle-selects ci-eco eco-mutants ci-respin ci-metal ci-l8 ci-l8-950 ci-write-first
 
 # the whole sign-off of release 1.0, then the proof of the routed netlist
 # against the RTL, the own checks on it, the hand-off views read back and the
@@ -57,6 +59,7 @@ signoff:
 	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory l8-signoff || status=1; \
 	  $(MAKE) --no-print-directory l8-950-signoff || status=1; \
+	  $(MAKE) --no-print-directory write-first-signoff || status=1; \
 	  exit $$status
 
 signoff-1.0: gds views macro-views
