@@ -1,6 +1,6 @@
 --- a/tb/ahe_tb.sv
 +++ b/tb/ahe_tb.sv
-@@ -2403,6 +2403,517 @@
+@@ -2403,6 +2403,585 @@
      set_step_limit(64);
    endtask
  
@@ -171,204 +171,272 @@
 +  // The pair starts at the edge that takes the earlier request, or at the edge
 +  // that first sees its response. A withheld half is offered only once the
 +  // pair's read has its response.
++  typedef struct {
++    earlier_t earlier;
++    bit at_response;
++    int hold;
++    withhold_t withhold;
++    int late;
++    int aw_offset;
++    int w_offset;
++    int ar_offset;
++    bit [15:0] address;
++    bit [31:0] new_value;
++    bit [31:0] earlier_data;
++    string what;
++  } pair_job_t;
++
++  pair_job_t pair_job;
++  int pair_posted;
++  int pair_taken;
++  int pair_finished;
++  longint pair_post_cycle;
++  bit pair_busy;
++  bit pair_earlier_write;
++  bit pair_earlier_read;
++  bit [15:0] pair_earlier_address;
++  int pair_writes_expected;
++  int pair_reads_expected;
++  int pair_step;
++  int pair_start;
++  int pair_read_done;
++  int pair_write_done;
++  bit pair_aw_sent;
++  bit pair_w_sent;
++  bit pair_ar_sent;
++  bit pair_aw_up;
++  bit pair_w_up;
++  bit pair_ar_up;
++  int pair_aw_taken;
++  int pair_w_taken;
++  int pair_ar_taken;
++  int pair_b_waited;
++  int pair_r_waited;
++  bit [1:0] pair_write_responses[$];
++  bit [1:0] pair_read_responses[$];
++  bit [31:0] pair_read_values[$];
++
++  function automatic void pair_begin();
++    pair_earlier_write = pair_job.earlier == EARLIER_WRITE || pair_job.earlier == EARLIER_COMMIT;
++    pair_earlier_read = pair_job.earlier == EARLIER_READ;
++    pair_earlier_address = (pair_job.earlier == EARLIER_COMMIT) ? ucode_hi(EARLIER_PC) : ADDR_CTRL;
++    pair_writes_expected = pair_earlier_write ? 2 : 1;
++    pair_reads_expected = pair_earlier_read ? 2 : 1;
++    pair_step = 0;
++    pair_start = (pair_job.earlier == EARLIER_NONE) ? 1 : -1;
++    pair_read_done = -1;
++    pair_write_done = -1;
++    pair_aw_sent = 1'b0;
++    pair_w_sent = 1'b0;
++    pair_ar_sent = 1'b0;
++    pair_aw_taken = 0;
++    pair_w_taken = 0;
++    pair_ar_taken = 0;
++    pair_b_waited = 0;
++    pair_r_waited = 0;
++    pair_write_responses.delete();
++    pair_read_responses.delete();
++    pair_read_values.delete();
++    port_start(pair_job.address);
++
++    // earlier request
++    axi_write_active <= 1'b1;
++    axi_read_active <= 1'b1;
++    pair_aw_up = pair_earlier_write;
++    pair_w_up = pair_earlier_write;
++    pair_ar_up = pair_earlier_read;
++    axi_awvalid_drive = pair_earlier_write;
++    axi_awaddr_drive = pair_earlier_address;
++    axi_wvalid_drive = pair_earlier_write;
++    axi_wdata_drive = pair_job.earlier_data;
++    axi_wstrb_drive = 4'hF;
++    axi_arvalid_drive = pair_earlier_read;
++    axi_araddr_drive = pair_earlier_address;
++    axi_bready_drive = pair_job.hold == 0;
++    axi_rready_drive = pair_job.hold == 0;
++  endfunction
++
++  function automatic void pair_serve();
++    int aw_due;
++    int w_due;
++    int ar_due;
++    bit b_transfer;
++    bit r_transfer;
++
++    pair_step++;
++    port_edge(pair_job.what, pair_step);
++
++    // responses at this edge
++    b_transfer = axi_bvalid && axi_bready;
++    r_transfer = axi_rvalid && axi_rready;
++    if (b_transfer) begin
++      if (pair_write_responses.size() >= ((pair_aw_taken < pair_w_taken) ? pair_aw_taken
++                                                                         : pair_w_taken))
++        fail($sformatf("%s: write response before the address and data transfers",
++                       pair_job.what));
++      pair_write_responses.push_back(axi_bresp);
++      if (pair_write_responses.size() == pair_writes_expected) begin
++        axi_write_active <= 1'b0;
++        pair_write_done = pair_step;
++      end
++    end
++    if (r_transfer) begin
++      if (pair_read_responses.size() >= pair_ar_taken)
++        fail($sformatf("%s: read response before the address transfer", pair_job.what));
++      pair_read_responses.push_back(axi_rresp);
++      pair_read_values.push_back(axi_rdata);
++      if (pair_read_responses.size() == pair_reads_expected) begin
++        axi_read_active <= 1'b0;
++        pair_read_done = pair_step;
++      end
++    end
++
++    // requests at this edge
++    if (pair_aw_up && axi_awready) begin
++      pair_aw_up = 1'b0;
++      pair_aw_taken++;
++      axi_awvalid_drive = 1'b0;
++      axi_awaddr_drive = ~axi_awaddr_drive;
++    end
++    if (pair_w_up && axi_wready) begin
++      pair_w_up = 1'b0;
++      pair_w_taken++;
++      axi_wvalid_drive = 1'b0;
++      axi_wdata_drive = ~axi_wdata_drive;
++    end
++    if (pair_ar_up && axi_arready) begin
++      pair_ar_up = 1'b0;
++      pair_ar_taken++;
++      axi_arvalid_drive = 1'b0;
++      axi_araddr_drive = ~axi_araddr_drive;
++    end
++
++    // start of the pair
++    if (pair_start < 0) begin
++      if (!pair_job.at_response && pair_earlier_write && pair_aw_taken == 1 && pair_w_taken == 1)
++        pair_start = pair_step;
++      if (!pair_job.at_response && pair_earlier_read && pair_ar_taken == 1)
++        pair_start = pair_step;
++      if (pair_job.at_response && pair_earlier_write && axi_bvalid) pair_start = pair_step;
++      if (pair_job.at_response && pair_earlier_read && axi_rvalid) pair_start = pair_step;
++    end
++
++    // pair requests
++    aw_due = (pair_start < 0) ? -1 : pair_start + pair_job.aw_offset;
++    w_due = (pair_start < 0) ? -1 : pair_start + pair_job.w_offset;
++    ar_due = (pair_start < 0) ? -1 : pair_start + pair_job.ar_offset;
++    if (pair_job.withhold == WITHHOLD_ADDRESS)
++      aw_due = (pair_read_done < 0) ? -1 : pair_read_done + pair_job.late;
++    if (pair_job.withhold == WITHHOLD_DATA)
++      w_due = (pair_read_done < 0) ? -1 : pair_read_done + pair_job.late;
++    if (!pair_aw_sent && aw_due >= 0 && pair_step >= aw_due) begin
++      pair_aw_up = 1'b1;
++      pair_aw_sent = 1'b1;
++      axi_awvalid_drive = 1'b1;
++      axi_awaddr_drive = pair_job.address;
++    end
++    if (!pair_w_sent && w_due >= 0 && pair_step >= w_due) begin
++      pair_w_up = 1'b1;
++      pair_w_sent = 1'b1;
++      axi_wvalid_drive = 1'b1;
++      axi_wdata_drive = pair_job.new_value;
++    end
++    if (!pair_ar_sent && ar_due >= 0 && pair_step >= ar_due) begin
++      pair_ar_up = 1'b1;
++      pair_ar_sent = 1'b1;
++      axi_arvalid_drive = 1'b1;
++      axi_araddr_drive = pair_job.address;
++    end
++
++    // response readies
++    if (b_transfer || !axi_bvalid) pair_b_waited = 0;
++    else pair_b_waited++;
++    axi_bready_drive = pair_job.hold == 0 || pair_b_waited >= pair_job.hold;
++    if (r_transfer || !axi_rvalid) pair_r_waited = 0;
++    else pair_r_waited++;
++    axi_rready_drive = pair_job.hold == 0 || pair_r_waited >= pair_job.hold;
++
++    if (pair_step > 400) begin
++      fail($sformatf("%s: %0d of %0d write responses and %0d of %0d read responses in 400 cycles",
++                     pair_job.what, pair_write_responses.size(), pair_writes_expected,
++                     pair_read_responses.size(), pair_reads_expected));
++      axi_drop();
++      finish_test();
++    end
++
++    // end of the pair
++    if (pair_write_responses.size() < pair_writes_expected
++        || pair_read_responses.size() < pair_reads_expected)
++      return;
++    axi_bready_drive = 1'b0;
++    axi_rready_drive = 1'b0;
++    pair_busy = 1'b0;
++    pair_finished <= pair_taken;
++  endfunction
++
++  // Each edge of a pair is served from this block, like the master's accesses. A
++  // task resumed at the edge could clear the active flags before the control
++  // monitor has checked that edge.
++  always @(posedge ctl_clk) begin
++    if (pair_busy) begin
++      pair_serve();
++    end else if (pair_taken != pair_posted && cycle > pair_post_cycle) begin
++      pair_taken = pair_posted;
++      pair_busy = 1'b1;
++      pair_begin();
++    end
++  end
++
 +  task automatic write_first_case(earlier_t earlier, bit at_response, int hold,
 +                                  withhold_t withhold, int late, int aw_offset, int w_offset,
 +                                  int ar_offset, bit [15:0] address, bit [31:0] old_value,
 +                                  bit [31:0] new_value, bit [31:0] mask, bit [31:0] earlier_data,
 +                                  string what);
-+    bit earlier_write;
-+    bit earlier_read;
-+    bit [15:0] earlier_address;
-+    int writes_expected;
-+    int reads_expected;
-+    int step;
-+    int start;
-+    int read_done;
-+    int write_done;
-+    int aw_due;
-+    int w_due;
-+    int ar_due;
-+    bit aw_sent;
-+    bit w_sent;
-+    bit ar_sent;
-+    bit aw_up;
-+    bit w_up;
-+    bit ar_up;
-+    int aw_taken;
-+    int w_taken;
-+    int ar_taken;
-+    int b_waited;
-+    int r_waited;
-+    bit b_transfer;
-+    bit r_transfer;
 +    bit read_first;
-+    bit [1:0] write_responses[$];
-+    bit [1:0] read_responses[$];
-+    bit [31:0] read_values[$];
 +    bit [31:0] value;
 +    bit [31:0] expected;
 +
-+    earlier_write = earlier == EARLIER_WRITE || earlier == EARLIER_COMMIT;
-+    earlier_read = earlier == EARLIER_READ;
-+    earlier_address = (earlier == EARLIER_COMMIT) ? ucode_hi(EARLIER_PC) : ADDR_CTRL;
-+    writes_expected = earlier_write ? 2 : 1;
-+    reads_expected = earlier_read ? 2 : 1;
-+    start = (earlier == EARLIER_NONE) ? 1 : -1;
-+    read_done = -1;
-+    write_done = -1;
-+    aw_sent = 1'b0;
-+    w_sent = 1'b0;
-+    ar_sent = 1'b0;
-+    aw_taken = 0;
-+    w_taken = 0;
-+    ar_taken = 0;
-+    b_waited = 0;
-+    r_waited = 0;
-+    port_start(address);
-+
-+    // earlier request
-+    @(posedge ctl_clk);
-+    step = 0;
-+    axi_write_active <= 1'b1;
-+    axi_read_active <= 1'b1;
-+    aw_up = earlier_write;
-+    w_up = earlier_write;
-+    ar_up = earlier_read;
-+    axi_awvalid_drive = earlier_write;
-+    axi_awaddr_drive = earlier_address;
-+    axi_wvalid_drive = earlier_write;
-+    axi_wdata_drive = earlier_data;
-+    axi_wstrb_drive = 4'hF;
-+    axi_arvalid_drive = earlier_read;
-+    axi_araddr_drive = earlier_address;
-+    axi_bready_drive = hold == 0;
-+    axi_rready_drive = hold == 0;
-+
-+    while (write_responses.size() < writes_expected || read_responses.size() < reads_expected) begin
-+      @(posedge ctl_clk);
-+      step++;
-+      port_edge(what, step);
-+
-+      // responses at this edge
-+      b_transfer = axi_bvalid && axi_bready;
-+      r_transfer = axi_rvalid && axi_rready;
-+      if (b_transfer) begin
-+        if (write_responses.size() >= ((aw_taken < w_taken) ? aw_taken : w_taken))
-+          fail($sformatf("%s: write response before the address and data transfers", what));
-+        write_responses.push_back(axi_bresp);
-+        if (write_responses.size() == writes_expected) begin
-+          axi_write_active <= 1'b0;
-+          write_done = step;
-+        end
-+      end
-+      if (r_transfer) begin
-+        if (read_responses.size() >= ar_taken)
-+          fail($sformatf("%s: read response before the address transfer", what));
-+        read_responses.push_back(axi_rresp);
-+        read_values.push_back(axi_rdata);
-+        if (read_responses.size() == reads_expected) begin
-+          axi_read_active <= 1'b0;
-+          read_done = step;
-+        end
-+      end
-+
-+      // requests at this edge
-+      if (aw_up && axi_awready) begin
-+        aw_up = 1'b0;
-+        aw_taken++;
-+        axi_awvalid_drive = 1'b0;
-+        axi_awaddr_drive = ~axi_awaddr_drive;
-+      end
-+      if (w_up && axi_wready) begin
-+        w_up = 1'b0;
-+        w_taken++;
-+        axi_wvalid_drive = 1'b0;
-+        axi_wdata_drive = ~axi_wdata_drive;
-+      end
-+      if (ar_up && axi_arready) begin
-+        ar_up = 1'b0;
-+        ar_taken++;
-+        axi_arvalid_drive = 1'b0;
-+        axi_araddr_drive = ~axi_araddr_drive;
-+      end
-+
-+      // start of the pair
-+      if (start < 0) begin
-+        if (!at_response && earlier_write && aw_taken == 1 && w_taken == 1) start = step;
-+        if (!at_response && earlier_read && ar_taken == 1) start = step;
-+        if (at_response && earlier_write && axi_bvalid) start = step;
-+        if (at_response && earlier_read && axi_rvalid) start = step;
-+      end
-+
-+      // pair requests
-+      aw_due = (start < 0) ? -1 : start + aw_offset;
-+      w_due = (start < 0) ? -1 : start + w_offset;
-+      ar_due = (start < 0) ? -1 : start + ar_offset;
-+      if (withhold == WITHHOLD_ADDRESS) aw_due = (read_done < 0) ? -1 : read_done + late;
-+      if (withhold == WITHHOLD_DATA) w_due = (read_done < 0) ? -1 : read_done + late;
-+      if (!aw_sent && aw_due >= 0 && step >= aw_due) begin
-+        aw_up = 1'b1;
-+        aw_sent = 1'b1;
-+        axi_awvalid_drive = 1'b1;
-+        axi_awaddr_drive = address;
-+      end
-+      if (!w_sent && w_due >= 0 && step >= w_due) begin
-+        w_up = 1'b1;
-+        w_sent = 1'b1;
-+        axi_wvalid_drive = 1'b1;
-+        axi_wdata_drive = new_value;
-+      end
-+      if (!ar_sent && ar_due >= 0 && step >= ar_due) begin
-+        ar_up = 1'b1;
-+        ar_sent = 1'b1;
-+        axi_arvalid_drive = 1'b1;
-+        axi_araddr_drive = address;
-+      end
-+
-+      // response readies
-+      if (b_transfer || !axi_bvalid) b_waited = 0;
-+      else b_waited++;
-+      axi_bready_drive = hold == 0 || b_waited >= hold;
-+      if (r_transfer || !axi_rvalid) r_waited = 0;
-+      else r_waited++;
-+      axi_rready_drive = hold == 0 || r_waited >= hold;
-+
-+      if (step > 400) begin
-+        fail($sformatf("%s: %0d of %0d write responses and %0d of %0d read responses in 400 cycles",
-+                       what, write_responses.size(), writes_expected, read_responses.size(),
-+                       reads_expected));
-+        axi_drop();
-+        finish_test();
-+      end
-+    end
-+    axi_bready_drive = 1'b0;
-+    axi_rready_drive = 1'b0;
++    pair_job.earlier = earlier;
++    pair_job.at_response = at_response;
++    pair_job.hold = hold;
++    pair_job.withhold = withhold;
++    pair_job.late = late;
++    pair_job.aw_offset = aw_offset;
++    pair_job.w_offset = w_offset;
++    pair_job.ar_offset = ar_offset;
++    pair_job.address = address;
++    pair_job.new_value = new_value;
++    pair_job.earlier_data = earlier_data;
++    pair_job.what = what;
++    pair_post_cycle = cycle;
++    pair_posted++;
++    while (pair_finished != pair_posted) @(pair_finished);
 +
 +    // earlier access
-+    if (earlier_write)
-+      check(write_responses[0] == OKAY,
++    if (pair_earlier_write)
++      check(pair_write_responses[0] == OKAY,
 +            $sformatf("%s: earlier write of %04h answered %0d, expected OKAY", what,
-+                      earlier_address, write_responses[0]));
-+    if (earlier_read) begin
-+      check(read_responses[0] == OKAY,
++                      pair_earlier_address, pair_write_responses[0]));
++    if (pair_earlier_read) begin
++      check(pair_read_responses[0] == OKAY,
 +            $sformatf("%s: earlier read of CTRL answered %0d, expected OKAY", what,
-+                      read_responses[0]));
-+      check((read_values[0] & 32'h3) == {30'd0, tex_defer_set, engine_enabled},
-+            $sformatf("%s: earlier read of CTRL gave %08h", what, read_values[0]));
++                      pair_read_responses[0]));
++      check((pair_read_values[0] & 32'h3) == {30'd0, tex_defer_set, engine_enabled},
++            $sformatf("%s: earlier read of CTRL gave %08h", what, pair_read_values[0]));
 +    end
 +
 +    // the pair
-+    check(write_responses[writes_expected - 1] == OKAY,
++    check(pair_write_responses[pair_writes_expected - 1] == OKAY,
 +          $sformatf("%s: write of %04h answered %0d, expected OKAY", what, address,
-+                    write_responses[writes_expected - 1]));
-+    check(read_responses[reads_expected - 1] == OKAY,
++                    pair_write_responses[pair_writes_expected - 1]));
++    check(pair_read_responses[pair_reads_expected - 1] == OKAY,
 +          $sformatf("%s: read of %04h answered %0d, expected OKAY", what, address,
-+                    read_responses[reads_expected - 1]));
++                    pair_read_responses[pair_reads_expected - 1]));
 +    check(port_lost || port_order != ORDER_OPEN,
 +          $sformatf("%s: the order of the pair was never decided", what));
-+    read_first = (port_order == ORDER_OPEN) ? read_done < write_done
++    read_first = (port_order == ORDER_OPEN) ? pair_read_done < pair_write_done
 +                                            : port_order == ORDER_READ_FIRST;
-+    value = read_values[reads_expected - 1];
++    value = pair_read_values[pair_reads_expected - 1];
 +    expected = read_first ? old_value : new_value;
 +    check(((value ^ expected) & mask) == 0,
 +          $sformatf("%s: read of %04h returned %08h, expected the %s value %08h under mask %08h",
@@ -518,7 +586,7 @@
    // programs: every operation, each cause of a defer, branches and the step limit
    task automatic run_case(string name, int pc, int limit, int count, bit [31:0] field,
                            int matching);
-@@ -3303,6 +3814,7 @@
+@@ -3303,6 +3882,7 @@
        "backpressure": test_backpressure();
        "axi": test_axi();
        "responses": test_responses();
