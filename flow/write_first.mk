@@ -20,6 +20,11 @@ WF_ahe_SPARES_USED_BEFORE = $(METAL_SPARES_USED)
 WF_ahe_CHECKS = CHECK_FLOORPLAN_DEF=$(RESPIN_BUILD)/ahe_floorplan.def
 WF_ahe_VIEWS = VIEWS_REFERENCE_LEF=$(VIEWS)/ahe.lef
 WF_ahe_HOLD_SDC = constraints/ahe_flow.sdc
+WF_ahe_PERIOD = 1.176
+WF_ahe_SDC = constraints/ahe_func.sdc
+# the proof names release 1.3's spare flop as release 1.3's does, without
+# which it was inconclusive
+WF_ahe_EQUIV_NAMES = flow/metal/proof_names.txt
 
 WF_ahe_l8_RELEASE = 1.7
 WF_ahe_l8_BASE = release-1.4
@@ -33,6 +38,9 @@ WF_ahe_l8_CHECKS = CHECK_FLOORPLAN_DEF=$(L8_BUILD)/ahe_floorplan.def CHECK_LIMIT
   CHECK_UTILIZATION_TOLERANCE=0.5 CHECK_TREE_GOALS='CHECK_INSERTION_GOAL=335 CHECK_SKEW_GOAL=70'
 WF_ahe_l8_VIEWS = VIEWS_REFERENCE_LEF=$(L8_BUILD)/views/ahe.lef
 WF_ahe_l8_HOLD_SDC = constraints/ahe_flow.sdc
+WF_ahe_l8_PERIOD = 1.176
+WF_ahe_l8_SDC = constraints/ahe_func.sdc
+WF_ahe_l8_EQUIV_NAMES =
 
 WF_ahe_l8_950_RELEASE = 1.8
 WF_ahe_l8_950_BASE = release-1.5
@@ -48,11 +56,13 @@ WF_ahe_l8_950_CHECKS = CHECK_FLOORPLAN_DEF=$(L950_BUILD)/ahe_floorplan.def CHECK
 WF_ahe_l8_950_VIEWS = VIEWS_REFERENCE_LEF=$(L8_BUILD)/views/ahe.lef VIEW_CONSTRAINTS=$(L950_CONSTRAINTS)/ahe_views.sdc \
   VIEW_MODE_CONSTRAINTS=$(L950_CONSTRAINTS) FLOW_EXTRA_SDC_FILES='$(wildcard $(L950_CONSTRAINTS)/*.sdc)'
 WF_ahe_l8_950_HOLD_SDC = $(L950_CONSTRAINTS)/ahe_flow.sdc
+WF_ahe_l8_950_PERIOD = 1.052
+WF_ahe_l8_950_SDC = $(L950_CONSTRAINTS)/ahe_func.sdc
+WF_ahe_l8_950_EQUIV_NAMES =
 
 # mutants of the new term, killed by the new test at every bench seed
 WRITE_FIRST_MUTANT_CASES = tests/cases/write_first_mutants
 WRITE_FIRST_MUTANT_BAD = tests/cases/write_first_mutants_bad
-WRITE_FIRST_MUTANT_PLUSARGS = +test=write_first +period_ns=1.176
 
 # rules of one part, named by its sign-off configuration
 define write_first_part
@@ -129,23 +139,37 @@ $(1)-write-first-check-spares: $$($(1)_FINAL)/ahe.def
 	grep -E '^FAIL .*(not tied|have a load)' $$(WF_$(1)_BUILD)/logs/check_spares_unlisted.log
 	@echo "spare check rejected the wired spare left off the list, as it must"
 
+# setup at SS and hold at FF through each spare cell in use, with sign-off's
+# constraints and parasitics of the same layout
+.PHONY: $(1)-write-first-paths
+$(1)-write-first-paths:
+	@for corner in SS FF; do \
+	  $$(CHECK_ENV) CHECK_SPEF=$$($(1)_SIGNOFF_OUT)/parasitics/$$$$corner.spef CHECK_DEF=$$($(1)_FINAL)/ahe.def \
+	    CHECK_SDC=$$(WF_$(1)_SDC) PATHS_CORNER=$$$$corner PATHS_CELLS="$$$$(cat $$($(1)_FINAL)/spares_used.txt)" \
+	    $$(CHECK_LAYOUT) scripts/eco_paths.tcl > $$(WF_$(1)_BUILD)/logs/paths_$$$$corner.log 2>&1 \
+	    || { tail -5 $$(WF_$(1)_BUILD)/logs/paths_$$$$corner.log; exit 1; }; \
+	  grep '^eco path' $$(WF_$(1)_BUILD)/logs/paths_$$$$corner.log; \
+	done
+
 # mutants of the new term, by the checks of release 1.1 on the patched copy
 .PHONY: $(1)-write-first-mutants
 $(1)-write-first-mutants: $(1)-write-first-src
 	$$(MAKE) --no-print-directory eco-mutants $$($(1)_ECO_VARS) ECO_MUTANT_CASES=$$(WRITE_FIRST_MUTANT_CASES) \
-	  ECO_MUTANT_PLUSARGS='$$(WRITE_FIRST_MUTANT_PLUSARGS)'
+	  ECO_MUTANT_PLUSARGS='+test=write_first +period_ns=$$(WF_$(1)_PERIOD)'
 	$$(MAKE) --no-print-directory eco-mutants-bad $$($(1)_ECO_VARS) ECO_MUTANT_BAD=$$(WRITE_FIRST_MUTANT_BAD) \
-	  ECO_MUTANT_PLUSARGS='$$(WRITE_FIRST_MUTANT_PLUSARGS)' CHECK_BAD=$$(WF_$(1)_BUILD)/checks_bad
+	  ECO_MUTANT_PLUSARGS='+test=write_first +period_ns=$$(WF_$(1)_PERIOD)' CHECK_BAD=$$(WF_$(1)_BUILD)/checks_bad
 
-# the whole sign-off of the release, then the proof of its routed netlist
-# against the patched RTL, guided by the patched synthesis, the own checks and
-# their self-test, the spare rules, the mutants of the new term, the views read
-# back and held to the release's abstract, the power runs and the hold classes
-.PHONY: $(1)-write-first-signoff
-$(1)-write-first-signoff: release-$$(WF_$(1)_RELEASE) views
-	signoff run signoff/$(1)_write_first.toml -j $$(SIGNOFF_THREADS) --out $$($(1)_SIGNOFF_OUT) $$(SIGNOFF_ARGS); status=$$$$?; \
+# the proof of the routed netlist against the patched RTL, guided by the
+# patched synthesis, the own checks and their self-test, the spare rules, the
+# mutants of the new term, the views read back against a sign-off report of the
+# same layout and held to the release's abstract, the power runs and the hold
+# classes
+.PHONY: $(1)-write-first-own-checks $(1)-write-first-signoff
+$(1)-write-first-own-checks:
+	status=0; \
 	  $$(MAKE) --no-print-directory equiv EQUIV_DB=$$($(1)_FINAL)/ahe.odb EQUIV_DIR=$$(WF_$(1)_BUILD)/equiv_final \
-	    EQUIV_RTL_LIST=$$(WF_$(1)_BUILD)/src/rtl/ahe.f EQUIV_STAGES=$$(WF_$(1)_BUILD)/synth/stages || status=1; \
+	    EQUIV_RTL_LIST=$$(WF_$(1)_BUILD)/src/rtl/ahe.f EQUIV_STAGES=$$(WF_$(1)_BUILD)/synth/stages \
+	    EQUIV_RENAME_FILE=$$(WF_$(1)_EQUIV_NAMES) || status=1; \
 	  $$(MAKE) --no-print-directory checks $$($(1)_CHECKS) || status=1; \
 	  $$(MAKE) --no-print-directory checks-selftest $$($(1)_CHECKS) || status=1; \
 	  $$(MAKE) --no-print-directory $(1)-write-first-check-spares || status=1; \
@@ -155,6 +179,12 @@ $(1)-write-first-signoff: release-$$(WF_$(1)_RELEASE) views
 	    POWER_DEF=$$(CURDIR)/$$($(1)_FINAL)/ahe.def || status=1; \
 	  $$(MAKE) --no-print-directory hold-classes HOLD_CLASSES_DEF=$$($(1)_FINAL)/ahe.def \
 	    HOLD_CLASSES_OUT=$$(WF_$(1)_BUILD)/hold/classes.log HOLD_CLASSES_SDC=$$(WF_$(1)_HOLD_SDC) || status=1; \
+	  exit $$$$status
+
+# the whole sign-off of the release, then its own checks
+$(1)-write-first-signoff: release-$$(WF_$(1)_RELEASE) views
+	signoff run signoff/$(1)_write_first.toml -j $$(SIGNOFF_THREADS) --out $$($(1)_SIGNOFF_OUT) $$(SIGNOFF_ARGS); status=$$$$?; \
+	  $$(MAKE) --no-print-directory $(1)-write-first-own-checks || status=1; \
 	  exit $$$$status
 
 # lock, design and bench of the release on the patched sources, and the mutants
