@@ -57,11 +57,13 @@ ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl $(ECO_REPAIR_TCL)
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
-# reruns on new content and never on a new date alone.
+# reruns on new content and never on a new date alone. The hash goes to a file
+# of the shell's own, so that two makes that check one stamp at once do not
+# take each other's file.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) ; echo '$(3)' ; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+	@new=$(1).new.$$$$; { sha256sum $(2) ; echo '$(3)' ; } | sha256sum > $$new; \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "$(1): inputs changed"; fi
 endef
 
 .PHONY: synth floorplan place cts groute route eco final gds views views-check views-check-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-unbalanced check-floorplan-clustered flow-clean FORCE
