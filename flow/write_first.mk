@@ -209,4 +209,7 @@ $(foreach part,$(WRITE_FIRST_PARTS),$(eval $(call write_first_part,$(part))))
 write-first-signoff:
 	status=0; for part in $(WRITE_FIRST_PARTS); do $(MAKE) --no-print-directory $$part-write-first-signoff || status=1; done; exit $$status
 
-ci-write-first: $(foreach part,$(WRITE_FIRST_PARTS),ci-$(part)-write-first)
+# The three parts share nothing but the macro views, so their checks run side
+# by side.
+ci-write-first: macro-views
+	$(MAKE) --no-print-directory -j 3 SIGNOFF_THREADS=5 $(foreach part,$(WRITE_FIRST_PARTS),ci-$(part)-write-first)
