@@ -77,6 +77,46 @@ ahe_l8_950,setup_slack_ns,0.060155
 ahe_l8_950,synth_cells,29801
 ahe_l8_950,timed_endpoints,32570
 ahe_l8_950,wire_length_um,349038
+ahe_l8_950_write_first,bench_cycles_per_hit,2.898
+ahe_l8_950_write_first,bench_full_cycles_per_hit,2.898
+ahe_l8_950_write_first,bench_lanes,8
+ahe_l8_950_write_first,bench_quarter_cycles_per_hit,11.596
+ahe_l8_950_write_first,bench_window_end_ns,1951.99
+ahe_l8_950_write_first,bench_window_start_ns,781.11
+ahe_l8_950_write_first,cell_area_um2,5740.96
+ahe_l8_950_write_first,core_area_um2,16523
+ahe_l8_950_write_first,cycles_per_hit,2.898
+ahe_l8_950_write_first,die_area_um2,17139.7
+ahe_l8_950_write_first,excepted_endpoints,0
+ahe_l8_950_write_first,exceptions,2
+ahe_l8_950_write_first,hold_slack_ns,0.012638
+ahe_l8_950_write_first,lanes,8
+ahe_l8_950_write_first,period_ns,1.052
+ahe_l8_950_write_first,power_mw,30.5281
+ahe_l8_950_write_first,setup_slack_ns,0.060155
+ahe_l8_950_write_first,synth_cells,29713
+ahe_l8_950_write_first,timed_endpoints,32570
+ahe_l8_950_write_first,wire_length_um,349087
+ahe_l8_write_first,bench_cycles_per_hit,2.898
+ahe_l8_write_first,bench_full_cycles_per_hit,2.898
+ahe_l8_write_first,bench_lanes,8
+ahe_l8_write_first,bench_quarter_cycles_per_hit,11.596
+ahe_l8_write_first,bench_window_end_ns,2182.07
+ahe_l8_write_first,bench_window_start_ns,873.18
+ahe_l8_write_first,cell_area_um2,5698.45
+ahe_l8_write_first,core_area_um2,16523
+ahe_l8_write_first,cycles_per_hit,2.898
+ahe_l8_write_first,die_area_um2,17139.7
+ahe_l8_write_first,excepted_endpoints,0
+ahe_l8_write_first,exceptions,2
+ahe_l8_write_first,hold_slack_ns,0.01113
+ahe_l8_write_first,lanes,8
+ahe_l8_write_first,period_ns,1.176
+ahe_l8_write_first,power_mw,28.8679
+ahe_l8_write_first,setup_slack_ns,0.062256
+ahe_l8_write_first,synth_cells,29633
+ahe_l8_write_first,timed_endpoints,32570
+ahe_l8_write_first,wire_length_um,346443
 ahe_metal,bench_cycles_per_hit,2.346
 ahe_metal,bench_full_cycles_per_hit,2.346
 ahe_metal,bench_lanes,10
@@ -115,3 +155,22 @@ ahe_respin,setup_slack_ns,0.058398
 ahe_respin,synth_cells,35229
 ahe_respin,timed_endpoints,39248
 ahe_respin,wire_length_um,418353
+ahe_write_first,bench_cycles_per_hit,2.346
+ahe_write_first,bench_full_cycles_per_hit,2.346
+ahe_write_first,bench_lanes,10
+ahe_write_first,bench_quarter_cycles_per_hit,9.385
+ahe_write_first,bench_window_end_ns,1823.39
+ahe_write_first,bench_window_start_ns,763.812
+ahe_write_first,cell_area_um2,6796.07
+ahe_write_first,core_area_um2,19321.3
+ahe_write_first,cycles_per_hit_8_lanes,2.9325
+ahe_write_first,die_area_um2,19954.5
+ahe_write_first,excepted_endpoints,0
+ahe_write_first,exceptions,2
+ahe_write_first,hold_slack_ns,0.011907
+ahe_write_first,period_ns,1.176
+ahe_write_first,power_mw,34.5565
+ahe_write_first,setup_slack_ns,0.058398
+ahe_write_first,synth_cells,35116
+ahe_write_first,timed_endpoints,39252
+ahe_write_first,wire_length_um,418969
