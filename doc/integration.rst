@@ -37,6 +37,18 @@ Releases
      - ``l8_950_synth_1176``, the 950 MHz grade ``ahe_l8_950`` of the 8-lane part, on release 1.4's die and pins
      - ``DECERR``, ``TEX_DEFER``
      - ``make release-1.5``, in ``build/l8_950/views/``
+   * - 1.6
+     - ``l10_write_first_metal``, ``ahe`` with the write served first, a change of metal alone on the routed layout of 1.3
+     - ``DECERR``, ``TEX_DEFER``
+     - ``make release-1.6``, in ``build/write_first/ahe/views/``
+   * - 1.7
+     - ``l8_write_first_metal``, ``ahe_l8`` with the write served first, a change of metal alone on the routed layout of 1.4
+     - ``DECERR``, ``TEX_DEFER``
+     - ``make release-1.7``, in ``build/write_first/ahe_l8/views/``
+   * - 1.8
+     - ``l8_950_write_first_metal``, ``ahe_l8_950`` with the write served first, a change of metal alone on the routed layout of 1.5
+     - ``DECERR``, ``TEX_DEFER``
+     - ``make release-1.8``, in ``build/write_first/ahe_l8_950/views/``
 
 Release 1.1 carries one change. A read or write of an unmapped address completes with ``DECERR``, so that a driver can tell a hole in the address map from a refused access, which still answers ``SLVERR``. The interface specification gives the response of every access (AXI4-Lite registers). The ECO keeps the outline, the pins and their order, the power grid, the clock tree and the place of every cell of release 1.0. It adds 49 cells and removes 2, all in the control unit's response logic and the busy signal that it reads, and reroutes 138 nets. Sign-off found the outline, the pins and their order unchanged, and its worst slacks of release 1.1 differ from those of 1.0 by less than 1 ps (``runs/eco_decerr.rst``). The figures below are of release 1.0 and hold for release 1.1 unless a figure of ``l10_decerr_eco`` is given beside them.
 
@@ -47,6 +59,8 @@ Release 1.3 adds ``TEX_DEFER``, ``CTRL`` bit 1, with which software stops new te
 Release 1.4 is a second part, the 8-lane derivative ``ahe_l8``, with release 1.3's function and registers, eight lanes (the ``LANES`` register reads 8) and 12 macros. It is not a replacement for the 10-lane block: its die, pins, grid, clock arrivals and scan chains are its own, and the section on the derivative below gives them. Its hand-off views, written by ``make release-1.4``, give its port timing.
 
 Release 1.5 is the 8-lane part at 950 MHz, ``ahe_l8_950``, which can take release 1.4's place: its die, core, signal pins and pin order are release 1.4's, and the section on the grade below gives what differs.
+
+Releases 1.6, 1.7 and 1.8 replace releases 1.3, 1.4 and 1.5 in place. Each serves a write ahead of a read that waited with it, as the interface specification requires (AXI4-Lite registers). The earlier releases serve the read first, and return the register's old value, when the port comes back from a write while the pair waits, so that a driver that posts a write and reads the register back may read the old value on them. Each of the new releases changes only wires on M1 to M7 and the vias between them, on four cells of one spare set: every cell, tap and filler keeps its place and size, the clock tree and the scan chains are unchanged, and the supply straps and their vias on V7 to M9 are those of the release before, so its LEF, pins, grid and scan order serve as they are. The Liberty views of each new release give its port timing, in which ``axi_awvalid`` and ``axi_wvalid`` now reach the control unit's read registers as well.
 
 .. list-table:: Release 1.2 against release 1.0 (sign-off)
    :header-rows: 1

@@ -625,6 +625,28 @@ The lanes' multiply stages, whose ripple of ``FAx1`` cells is all LVT, the event
 
 **Goals.** Setup at SS at least +30 ps, hold at FF at least +10 ps in both modes, and IR drop at most 2.16% on each rail, set in ``signoff/ahe_l8_950.toml`` before the first run, and from the locked limits eight lanes, at most 3.0 cycles a hit, and a die of at most 17,600 um\ :sup:`2`. If 950 MHz is missed after three attempts, each for a cause read in the reports, the best routed layout stays listed with its figure, and the grade is not signed off.
 
+Releases 1.6 to 1.8: write first by metal alone
+-----------------------------------------------
+
+Releases 1.3, 1.4 and 1.5 serve a read ahead of a write that waited with it when the port comes back from a write. The read's term in the control unit, ``~(aw_held & w_held)``, looks only at the halves that the port holds, and the port takes a waiting write's address and data only in the first idle cycle after the previous write's response, when a read that arrived with them is already held. Releases 1.6, 1.7 and 1.8 correct this on the three current parts, ``ahe``, ``ahe_l8`` and ``ahe_l8_950``, as a change of metal alone on the routed layouts of releases 1.3, 1.4 and 1.5. The patch ``eco/write_first_rtl.patch`` counts a write as waiting while each half is held or offered at the port, ``(aw_held | AWVALID) & (w_held | WVALID)``, and the interface specification gives the service cycle that the bench's ``write_first`` test checks (interface specification, AXI4-Lite registers). The sources of each part take the patch after their own, and ``make release-1.6``, ``release-1.7`` and ``release-1.8`` build them in ``build/write_first``.
+
+``flow/write_first/eco.tcl`` runs unchanged on each part and finds every net by query: the inverted outputs of the ``aw_held`` and ``w_held`` registers and the inverters that give their true values, the valid inputs after their input buffers, and the read's term, which synthesis builds in one of two ways. It stops if the term is neither, or if a load of the term does not also take ``ar_held``. The complete spare set nearest the term carries the new logic.
+
+.. list-table:: Mapping of the new term
+   :header-rows: 1
+
+   * - Read's term in the routed netlist
+     - New logic
+     - Spare cells
+   * - a ``NAND2`` of ``aw_held`` and ``w_held`` (``ahe``, ``ahe_l8``)
+     - the ``NAND2`` takes ``aw_held | AWVALID`` and ``w_held | WVALID`` in place of the held flags, each a ``NAND2`` of the register's inverted output and the inverted valid input
+     - ``inv0``, ``inv1``, ``nand0``, ``nand1``
+   * - an inverter on the ``AND2`` of ``aw_held`` and ``w_held``, whose other load is the write's select (``ahe_l8_950``)
+     - the inverter takes ``write_waiting`` in place of the ``AND2``, from an ``AO22`` of the inverted held flags and valid inputs, ``(~aw_held & ~AWVALID) | (~w_held & ~WVALID)``, and one more inverter
+     - ``inv0``, ``inv1``, ``inv2``, ``andor0``
+
+The term's loads keep their nets, so no gate of release 1.3, 1.4 or 1.5 is left without a load. No flop is used, so the clock tree and the scan chains are unchanged, and the frozen check keeps the clock tree as well as every cell, tap and filler, the grid's layers above M7, the ports, pins, pin order and outline. The nets whose pins change are the new nets, the true and inverted outputs of the two held flags, the two valid inputs and the set's tie net: 11 on ``ahe`` and ``ahe_l8``, 10 on ``ahe_l8_950``. The goal of 13 rerouted nets was set from that cone before the first run. The valid inputs gain a load in the control domain, whose budget of 2,352 - 940 - 35 - 28 = 1,349 ps (1,101 ps at 950 MHz) is far above the two gates and the wire to the set. The new paths from the valid inputs into the read's registers are new hold paths as well, and the run record gives their slack at both corners.
+
 Clock tree
 ----------
 
