@@ -377,6 +377,33 @@ Each row is one run of the layout flow, named by the design and what changed in 
      - 0
      - 42,011
      - 5,741 (s)
+   * - ``l10_write_first_metal``
+     - release 1.6: write first, metal-only ECO on release 1.3; GDS, sign-off
+     - +58.4 (s)
+     - 0 (s)
+     - +11.9 (s)
+     - n/a
+     - 0
+     - 49,076
+     - 6,796 (s)
+   * - ``l8_write_first_metal``
+     - release 1.7: write first, metal-only ECO on release 1.4; GDS, sign-off
+     - +62.3 (s)
+     - 0 (s)
+     - +11.1 (s)
+     - n/a
+     - 0
+     - 41,484
+     - 5,698 (s)
+   * - ``l8_950_write_first_metal``
+     - release 1.8: write first, metal-only ECO on release 1.5; GDS, sign-off
+     - +60.2 (s)
+     - 0 (s)
+     - +12.6 (s)
+     - n/a
+     - 0
+     - 42,011
+     - 5,741 (s)
 
 The runs are recorded in ``l8_trial`` (the lane-count trial, in the record of the lane count), ``clock_tree.rst`` (the three ``l8_tree`` runs), ``l8_route_grid.rst``, ``l10_signoff.rst`` and ``l10_release.rst``. ``hold_repair.rst`` records the runs from ``l10_leaf_order`` on, ``power.rst`` the power runs and ``views.rst`` the hand-off views read back. ``l10_scan_by_leaf`` is the layout that is handed over, and ``signoff.csv`` holds the figures of its sign-off run with ``--record``. ``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit ``afff289`` with an empty home: it rebuilt the same layout from the committed files, and the whole sign-off with the release bars, the proof of the routed netlist against the RTL, every own check and its self-test, the views check and the power runs passed in 66 minutes, with a continuous-integration run beside it for part of that time. ``.ci/run`` passed in a fresh clone in 9.6 minutes. ``l10_decerr_eco`` is release 1.1, the functional ECO on the routed database of ``l10_scan_by_leaf`` (``eco_decerr.rst``), and ``signoff.csv`` also holds the figures of its sign-off run, under ``ahe_eco``. ``make signoff SIGNOFF_ARGS=--release`` then ran as a whole in a fresh clone of commit ``6bdd8ab`` with an empty home and nothing beside it, and exited 0 in 78 minutes: 39 for release 1.0 (``l10_scan_by_leaf`` rebuilt, its whole sign-off, the proof, the own checks and their self-test, the views check and the power runs) and 39 for release 1.1 (the ECO, its whole sign-off with the release bars, the same own scripts on the ECO layout and the mutants of the new logic). Both sign-offs gave SIGNOFF PASS with the figures of ``signoff.csv``. An earlier ``make signoff SIGNOFF_ARGS=--record`` in a clone of commit ``802cc63`` had passed release 1.0 in 63 minutes and stopped at the ECO's register comparison, which commit ``347b9e3`` runs again when it leaves points undecided. The area of ``l10_decerr_eco`` in the table is the router's measure, as in the other rows; sign-off reads 6,828.4 um\ :sup:`2` without taps. ``.ci/run`` passed in a fresh clone of commit ``8a4826f`` in 6.3 minutes, with nothing beside it (12.6 minutes in a clone of commit ``347b9e3``, beside a sign-off run). Commit ``a64168c`` then changed the patched bench's unmapped writes and ran the mutants of the new logic at four bench seeds, with no change to any layout. ``.ci/run`` passed in a fresh clone of it in 4.9 minutes, and ``make signoff SIGNOFF_ARGS=--release`` in another fresh clone with an empty home and nothing beside it exited 0 in 57 minutes: 30 for release 1.0 and 27 for release 1.1, each sign-off with SIGNOFF PASS and the figures of ``signoff.csv``.
 
@@ -387,6 +414,8 @@ The runs from ``l10_grid_stock`` to ``l10_respin_eco_margin`` are recorded in ``
 ``l8_derivative_first`` to ``l8_derivative_shift_inputs`` are recorded in ``l8_derivative.rst``. They lay out the 8-lane derivative ``ahe_l8`` from synthesis on its own outline in ``build/l8`` (``make release-1.4``), and ``l8_derivative_shift_inputs`` is release 1.4, whose sign-off run with ``--record`` gives the ``ahe_l8`` rows of ``signoff.csv``. Their cells are counted from the routed DEF by ``scripts/cell_counts.py``, taps included and fill left out, and their area is sign-off's standard-cell area. ``make l8-layout-image`` draws ``ahe_l8_layout.png`` from the routed layout in ``build/l8/final``, which held ``l8_derivative_shift_inputs`` when it was drawn. Release 1.4 was signed off again with ``--record`` on the derivative's new bench (``l8_mutants.rst``), with its routed DEF unchanged, and that run gives the ``ahe_l8`` rows of ``signoff.csv`` now.
 
 ``l8_950_first`` to ``l8_950_synth_1176`` are recorded in ``l8_950.rst``. They lay out the 950 MHz grade ``ahe_l8_950`` on release 1.4's die and pins in ``build/l8_950`` (``make release-1.5``), and ``l8_950_synth_1176`` is release 1.5, whose sign-off run with ``--record`` gives the ``ahe_l8_950`` rows of ``signoff.csv``. The first two rows give the router's timer at global route. The later layouts of a run overwrote the logs of the earlier, so their overflow and cells were not read. ``make l8-950-layout-image`` draws ``ahe_l8_950_layout.png`` from the routed layout in ``build/l8_950/final``, which held ``l8_950_synth_1176`` when it was drawn.
+
+``l10_write_first_metal``, ``l8_write_first_metal`` and ``l8_950_write_first_metal`` are recorded in ``write_first.rst``. They are releases 1.6, 1.7 and 1.8, the write served first as a change of metal alone on the routed layouts of releases 1.3, 1.4 and 1.5 in ``build/write_first`` (``make release-1.6``, ``release-1.7`` and ``release-1.8``), and their sign-off runs with ``--record`` give the ``ahe_write_first``, ``ahe_l8_write_first`` and ``ahe_l8_950_write_first`` rows of ``signoff.csv``. Their cells are counted from the routed DEF by ``scripts/cell_counts.py``, their area is sign-off's standard-cell area, and their overflow is n/a, since only the changed nets were routed globally. ``make PART-write-first-image`` draws ``ahe_write_first_layout.png``, ``ahe_l8_write_first_layout.png`` and ``ahe_l8_950_write_first_layout.png`` from the routed layouts in ``build/write_first/PART/routed``, which held those runs when they were drawn: the spare cells in use in red, the other spare cells in black and the wires of the changed nets, coloured by layer.
 
 Clean builds
 ------------
