@@ -140,7 +140,7 @@ The rerouted nets are exactly the cone's: the four new nets, the inverted output
      - 349,038 um
      - 349,087 um
 
-The worst paths of each part are those of the release before. On the 8-lane part the worst functional hold path at FF is ``hit_data[18]`` into ``u_intake.in_data[18]`` in both releases, with its cells and wires unchanged, and it reads +11.1 ps against release 1.4's +10.9 ps (sign-off's slack check alone on release 1.4's routed DEF, ``build/signoff/views_l8``). The port budgets count from a mean clock arrival that sign-off's constraint helper computes, and the 0.26 ps lie there; how the ECO moved that reference was not traced. The 10-lane part's hold at SS moved by 0.2 ps and was not traced either. The table below times the new paths with sign-off's constraints, corners and parasitics of each layout (``make PART-write-first-paths``). The valid inputs now reach the read registers through the spare cells, with over 640 ps of setup and over 34 ps of hold.
+The worst paths of each part are those of the release before. On the 8-lane part the worst functional hold path at FF is ``hit_data[18]`` into ``u_intake.in_data[18]`` in both releases, with its cells and wires unchanged, and it reads +11.1 ps against release 1.4's +10.9 ps (sign-off's slack check alone on release 1.4's routed DEF, ``build/signoff/views_l8``). The path's cells, wires and clock tree are unchanged, so the 0.26 ps come from the mean clock arrival from which the port budget counts, which sign-off's SDC procedures compute; how the ECO moved it was not traced. The 10-lane part's hold at SS moved by 0.2 ps and was not traced either. The table below times the new paths with sign-off's constraints, corners and parasitics of each layout (``make PART-write-first-paths``). The valid inputs now reach the read registers through the spare cells, with over 640 ps of setup and over 34 ps of hold.
 
 .. list-table:: Worst slack through the spare cells in use
    :header-rows: 1
