@@ -14,9 +14,9 @@ Viburnum-AHE has been released nine times. Releases 1.0 to 1.3 are the 10-lane b
    "1.5", "``ahe_l8_950``", "``l8_950_synth_1176``", "``runs/l8_950.rst``", "``signoff/ahe_l8_950.toml``", "``make release-1.5``", "``7dc1640``"
    "1.6", "``ahe``", "``l10_write_first_metal``", "``runs/write_first.rst``", "``signoff/ahe_write_first.toml``", "``make release-1.6``", "``c74b9ca``"
    "1.7", "``ahe_l8``", "``l8_write_first_metal``", "``runs/write_first.rst``", "``signoff/ahe_l8_write_first.toml``", "``make release-1.7``", "``c74b9ca``"
-   "1.8", "``ahe_l8_950``", "``l8_950_write_first_metal``", "``runs/write_first.rst``", "``signoff/ahe_l8_950_write_first.toml``", "``make release-1.8``", "``c74b9ca``, running"
+   "1.8", "``ahe_l8_950``", "``l8_950_write_first_metal``", "``runs/write_first.rst``", "``signoff/ahe_l8_950_write_first.toml``", "``make release-1.8``", "``c74b9ca``"
 
-The last whole release run, in a fresh clone of ``7dc1640``, rebuilt and signed off the six releases 1.0 to 1.5 in 199 minutes, with the routed DEFs of releases 1.0, 1.2, 1.3, 1.4 and 1.5 byte for byte those of their runs. Releases 1.6 to 1.8 were declared on their sign-off runs with ``--record`` in the working build. The release run of all nine in a fresh clone of ``c74b9ca`` rebuilt every routed DEF byte for byte and runs the nine sign-off targets in three streams side by side (``runs/README.rst``, Clean builds).
+The last whole release run, in a fresh clone of ``7dc1640``, rebuilt and signed off the six releases 1.0 to 1.5 in 199 minutes, with the routed DEFs of releases 1.0, 1.2, 1.3, 1.4 and 1.5 byte for byte those of their runs. The release run of all nine in a fresh clone of ``c74b9ca`` rebuilt every routed DEF byte for byte and passed the nine sign-off targets, each with its own checks, in three streams side by side in 287 minutes, and releases 1.6 to 1.8 are declared on it (``runs/README.rst``, Clean builds).
 
 Release 1.0
 -----------

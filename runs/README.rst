@@ -484,6 +484,6 @@ Each release was built and signed off by ``make signoff SIGNOFF_ARGS=--release``
      - passed in 12.9 minutes, with nothing beside it, after the README was cut to the three current parts and the history moved to ``doc/releases.rst``
    * - ``c74b9ca``
      - ``make all``, then the nine release sign-off targets with ``SIGNOFF_ARGS=--release SIGNOFF_THREADS=5`` in three streams side by side: ``signoff-1.0``, ``eco-signoff``, ``respin-signoff``; ``metal-signoff``, ``l8-signoff``, ``l8-950-signoff``; ``ahe-write-first-signoff``, ``ahe_l8-write-first-signoff``, ``ahe_l8_950-write-first-signoff``
-     - ``make all`` exit 0 in 67 minutes, beside the working build's own checks, with the routed DEFs of all nine releases byte for byte those of the working builds. Each of these targets then exited 0, with SIGNOFF PASS and the ``record`` check and every own check passed: release 1.0 in 62 minutes, 1.3 in 67, 1.6 in 77, 1.1 in 61 and 1.4 in 63. Release 1.7 then passed whole in 67 minutes. Releases 1.2 and 1.5 passed whole in 81 and 72 minutes. Release 1.8 gave SIGNOFF PASS with the ``record`` check, and its own checks were running when this row was written
+     - ``make all`` exit 0 in 67 minutes, beside the working build's own checks, with the routed DEFs of all nine releases byte for byte those of the working builds. Each of these targets then exited 0, with SIGNOFF PASS and the ``record`` check and every own check passed: release 1.0 in 62 minutes, 1.3 in 67, 1.6 in 77, 1.1 in 61 and 1.4 in 63. Release 1.7 then passed whole in 67 minutes. Releases 1.2 and 1.5 passed whole in 81 and 72 minutes. Release 1.8 passed whole in 72 minutes. Every target exited 0, and the run took 287 minutes in all. Releases 1.6 to 1.8 are declared on it
 
 Each whole sign-off in these runs gave SIGNOFF PASS (the slack check alone in the new user's run is not a sign-off and reports SIGNOFF PARTIAL), and from ``a64168c`` on each ``record`` check against ``signoff.csv`` passed. Every ``make signoff`` also ran the proof of each routed netlist against its RTL, the own checks and their self-tests, the views check with its bad views and the power runs of each release. The cell count of 35,178 that the README once gave as logic cells is the synthesized netlist's, and sign-off reads 35,111 logic cells on the layout of release 1.0.
