@@ -74,7 +74,7 @@ Releases 1.6, 1.7 and 1.8 replace releases 1.3, 1.4 and 1.5 in place. Each serve
    * - skew between registers
      - 56 ps
      - 64 ps
-   * - worst setup at SS, worst hold at FF (both modes)
+   * - worst setup at SS, worst hold at FF (both modes), estimates at the macro pins
      - +44.3 ps, +13.7 ps
      - +58.4 ps, +11.9 ps
    * - static drop at full load, VDD and VSS
@@ -315,7 +315,7 @@ The east column, beyond x = 120 um, has no bump of its own, and the worst static
      - 283 and 295 ps
    * - port skew at SS, ``core_clk``
      - 20.9 ps
-   * - worst setup at SS, worst hold at FF (``func``, ``shift``)
+   * - worst setup at SS, worst hold at FF (``func``, ``shift``), estimates at the macro pins
      - +62.3 ps, +10.9 and +11.2 ps
    * - static drop at full load, VDD and VSS
      - 1.99% and 1.72%
@@ -344,7 +344,7 @@ One change of RTL is inside the block. The texel return register and the gate of
    * - core and control clocks
      - 1.176 and 2.352 ns
      - 1.052 and 2.104 ns
-   * - setup at SS, hold at FF (``func`` / ``shift``)
+   * - setup at SS, hold at FF (``func`` / ``shift``), estimates at the macro pins
      - +62.3 ps, +10.9 / +11.2 ps
      - +60.2 ps, +12.6 / +12.6 ps
    * - power at full load, TT
@@ -478,7 +478,7 @@ The Liberty views agree with the netlist and its parasitics within 1 ps at every
 Hold at the ports
 -----------------
 
-With the constraints of the views (a minimum delay of 0 at every port against the mean arrival, 10 ps of uncertainty, 5% derates), the port paths keep the hold slack below. The block's worst hold slack lies inside it, 13.7 ps at FF and 31.3 ps at SS in both modes, as sign-off reads it. A level that times the block flat, with its own clock tree ahead of the pins, should expect a few picoseconds less, and must keep the skew of its tree between the two clock pins within that.
+With the constraints of the views (a minimum delay of 0 at every port against the mean arrival, 10 ps of uncertainty, 5% derates), the port paths keep the hold slack below. The block's worst hold slack lies inside it, 13.7 ps at FF and 31.3 ps at SS in both modes, as sign-off reads it, estimates at the macro pins. A level that times the block flat, with its own clock tree ahead of the pins, should expect a few picoseconds less, and must keep the skew of its tree between the two clock pins within that.
 
 .. list-table:: Worst hold slack at the ports in functional mode (views of ``l10_scan_by_leaf``, ``make views-check``, ps)
    :header-rows: 1
@@ -534,7 +534,7 @@ Both resets are active low and synchronous to their own clocks. Each must be hel
      - ``ctl_rst_n``
    * - hit
      - A hit accepted on the edge that first samples the reset low is lost, as are all hits without a verdict. ``hit_ready`` is low during the reset.
-     - Hits are still accepted. Hits accepted after the reset are deferred until software sets ``ENABLE``.
+     - Hits are still accepted. Hits accepted from the first control edge that samples the reset low are deferred until software sets ``ENABLE``.
    * - verdict
      - A verdict accepted on the reset's first edge was sent. Queued verdicts are lost. ``vrd_valid`` is low during the reset.
      - No effect. Resident warps finish and send their verdicts.
@@ -545,7 +545,7 @@ Both resets are active low and synchronous to their own clocks. Each must be hel
      - A return completed on the reset's first edge is discarded. ``tex_rsp_ready`` is low during the reset.
      - No effect.
    * - AXI4-Lite
-     - Microcode accesses wait until the reset ends. Other registers answer as usual, and the counters read zero.
+     - An allowed ``UCODE_HI`` write or microcode read waits until the reset ends. A ``UCODE_LO`` write, a refused access and every other register are answered at once, and the counters read zero.
      - The access in progress gets no response. A microcode write is made whole or not at all.
 
 Traversal must therefore offer again, or send to the shader array, every hit that has no verdict when it resets the core domain.
@@ -563,7 +563,7 @@ Software writes a program while ``ENABLE`` is clear and ``STATUS.BUSY`` is clear
 Scan
 ----
 
-Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``. They shift while ``scan_en`` is high and both clock pins carry the 100 MHz scan clock. ``scan_en`` must be low in functional operation. Each stage passes its inverted output to the next scan input, so a chain of an odd number of flops returns its data inverted. The 8,825 flops of both clocks are split into chains of 1,103 or 1,104, so a chain may hold control flops among core flops, and every chain begins and ends on a ``core_clk`` flop. Every scan port is therefore timed on ``core_clk`` in functional mode (Port timing). The chains are stitched by location after placement and stitched again by clock leaf once the clock tree exists, so the table below is copied from the stitch report of the layout flow (``scan_chains.txt`` among its reports) and must be copied again whenever the layout is rebuilt. In shift mode sign-off reads 6,368 ps of setup slack and 13.7 ps of hold slack.
+Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``. They shift while ``scan_en`` is high and both clock pins carry the 100 MHz scan clock. ``scan_en`` must be low in functional operation. Each stage passes its inverted output to the next scan input, so a chain of an odd number of flops returns its data inverted. The 8,825 flops of both clocks are split into chains of 1,103 or 1,104, so a chain may hold control flops among core flops, and every chain begins and ends on a ``core_clk`` flop. Every scan port is therefore timed on ``core_clk`` in functional mode (Port timing). The chains are stitched by location after placement and stitched again by clock leaf once the clock tree exists, so the table below is copied from the stitch report of the layout flow (``scan_chains.txt`` among its reports) and must be copied again whenever the layout is rebuilt. In shift mode sign-off reads 6,368 ps of setup slack and 13.7 ps of hold slack, estimates at the macro pins.
 
 .. list-table:: Scan chains (stitch report of ``l10_scan_by_leaf``)
    :header-rows: 1

@@ -115,7 +115,7 @@ Hit link
 
 Traversal keeps at most one hit of a ray in the engine, so the ray ID identifies the hit. The engine gives exactly one verdict for every hit that it accepts, in any order.
 
-While ``ENABLE`` is set, an accepted hit is given to the next free thread of the warp that is being filled. A warp starts running when all ``LANES`` of its threads hold a hit, or 96 core cycles after the edge that accepted its first hit, whichever comes first. The threads that received no hit stay inactive for the whole run of the warp. ``hit_ready`` is low when no warp is free for filling or when the load buffers of the warp's lane pairs are full.
+While ``ENABLE`` is set, an accepted hit is given to the next free thread of the warp that is being filled. A warp starts running when all ``LANES`` of its threads hold a hit, or 96 core cycles after the edge that accepted its first hit, whichever comes first. A hit accepted at the 96th core edge after that edge still joins the warp. The threads that received no hit stay inactive for the whole run of the warp. ``hit_ready`` is low when no warp is free for filling or when the load buffers of the warp's lane pairs are full.
 
 While ``ENABLE`` is clear, an accepted hit runs no program and is answered with a defer verdict. Such a hit is accepted only while the verdict queue is empty, so that warps which are still resident can always reserve room for their own verdicts.
 
@@ -157,7 +157,7 @@ A texel fetch instruction sends one request for each active thread of its warp. 
 
 The texture L1 returns every request exactly once, with the request's tag, in any order and after any delay. ``tex_rsp_ready`` is high whenever the core domain is out of reset. A return whose tag has no pending request is discarded and counted in ``STRAY_COUNT``. The texture L1 tracks the engine's requests under ``core_rst_n``: every return that is owed when a core reset is applied is dropped by the L1, whenever it would have come.
 
-Each thread has two texel slots at 6 and 8 lanes and one at 10 lanes. A fetch uses the warp's next slot in turn. A fetch whose slot still holds a pending or undrained return in any active thread of its warp is not executed, and the warp issues it again later. A warp is not freed for new hits until every return owed to it has arrived and has been written to its registers or discarded.
+Each thread has two texel slots at 6 and 8 lanes and one at 10 lanes. A warp's first fetch uses slot 0, and each later fetch the next slot in turn. A fetch whose slot still holds a pending or undrained return in any active thread of its warp is not executed, and the warp issues it again later. A warp is not freed for new hits until every return owed to it has arrived and has been written to its registers or discarded.
 
 Program model
 -------------
@@ -276,7 +276,7 @@ All threads of a warp run the same instruction, starting at ``ENTRY_PC``. The pr
 
 The verdict of ``VRD`` carries the ray ID from ``r0``. ``RD`` is ignored by ``VRD`` and ``BEQ``, and ``RB`` and ``BIMM`` by ``VRD``. A ``BEQ`` holds its warp for at least 7 cycles, whatever its ``STALL`` field says.
 
-A warp issues an instruction only when its previous instruction's stall count has run out and it is not waiting for texels. A result is ready for a later instruction of the same warp that issues at least 7 cycles after its producer. Texel data is ready for an instruction that issues after a ``WAIT`` that follows the fetch. A program that reads a register earlier than that, or reads ``r5`` to ``r7`` before it writes them, is in error and its results are undefined. The reference model reports such a program.
+A warp issues an instruction only when its previous instruction's stall count has run out and it is not waiting for texels. A result is ready for a later instruction of the same warp that issues at least 7 cycles after its producer. Texel data is ready for an instruction that issues after a ``WAIT`` that follows the fetch. A program that reads a register earlier than that, or reads ``r5`` to ``r7`` before it writes them, is in error and its results are undefined. The reference model reports such a program. A write to a register that an owed fetch will fill, before the ``WAIT`` that follows the fetch, leaves either value in it.
 
 Defer verdicts
 --------------
@@ -305,7 +305,7 @@ Texel deferral
 AXI4-Lite registers
 -------------------
 
-The port serves one access at a time. A read is waiting from the cycle in which ``ARVALID`` is asserted, and a write from the cycle in which both ``AWVALID`` and ``WVALID`` have been asserted, whether or not the port has taken the address or data yet. When a read and a write are both waiting, the write is served first. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register.
+The port serves one access at a time, and may take the address and data of the next access while it serves one. A read is waiting from the cycle in which ``ARVALID`` is asserted, and a write from the cycle in which both ``AWVALID`` and ``WVALID`` have been asserted, whether or not the port has taken the address or data yet. When a read and a write are both waiting, the write is served first, and a read that meets only one half of a write is served ahead of it. ``AWVALID`` and ``WVALID`` may arrive in either order, and the write starts once both are present. ``WSTRB`` is ignored, so every write replaces the whole register.
 
 Each channel takes its address or data at a control edge at which its valid and ready are both high, and the port holds it until the access completes. ``AWREADY``, ``WREADY`` and ``ARREADY`` are high while the port holds nothing of their channel. The port is idle from the edge at which the previous access's response completes. In each control cycle in which it is idle, the port serves a write whose address and data it holds. Otherwise it serves a read whose address it holds, unless a write is waiting in that cycle. A microcode transfer (an allowed write of ``UCODE_HI``, or an allowed read of ``UCODE_LO`` or ``UCODE_HI``) is also held back until the handshake of the previous transfer with the core domain has ended, and its response rises once the core domain has answered. Every other access that is served in a cycle raises ``BVALID`` or ``RVALID`` at the edge that ends that cycle.
 
@@ -373,9 +373,11 @@ Each channel takes its address or data at a control edge at which its valid and 
      - 
      - instruction bits [63:32]
 
-``CTRL``, ``ENTRY_PC`` and ``STEP_LIMIT`` belong to the control domain and are cleared by ``ctl_rst_n``. The counters belong to the core domain and are cleared by ``core_rst_n``. A new value of ``CTRL``, ``ENTRY_PC`` or ``STEP_LIMIT`` applies to every hit accepted, and every warp started, after the write response. A warp takes ``ENTRY_PC`` and ``STEP_LIMIT`` when it starts, so a warp that starts after a control reset uses their reset values. A hit accepted on the edge that first samples ``ctl_rst_n`` low is deferred.
+Bits that the table does not name read as 0 and ignore writes.
 
-A write to any ``UCODE_LO`` address stores the word in a holding register. A write to ``UCODE_HI`` for pc commits ``{WDATA, holding register}`` as instruction pc. A read of ``UCODE_LO`` or ``UCODE_HI`` returns that half of instruction pc. The microcode can be written or read only while ``ENABLE`` is clear and ``BUSY`` is clear, and the table below calls this state allowed. A microcode access waits, with no response, while the core domain is in reset, and completes once the reset ends.
+``CTRL``, ``ENTRY_PC`` and ``STEP_LIMIT`` belong to the control domain and are cleared by ``ctl_rst_n``. The counters belong to the core domain and are cleared by ``core_rst_n``. A new value of ``CTRL``, ``ENTRY_PC`` or ``STEP_LIMIT`` applies to every hit accepted, and every warp started, after the write response. A written ``ENABLE`` applies to hits accepted from the second core edge after the edge that raises ``BVALID``, and a hit accepted earlier sees the old value. A warp takes ``ENTRY_PC`` and ``STEP_LIMIT`` when it starts, so a warp that starts after a control reset uses their reset values. Hits accepted from the first control edge that samples ``ctl_rst_n`` low are deferred, and a hit accepted at the core edge before it still runs.
+
+A write to any ``UCODE_LO`` address stores the word in a holding register. A write to ``UCODE_HI`` for pc commits ``{WDATA, holding register}`` as instruction pc. The holding register keeps its word until the next ``UCODE_LO`` write or a control reset. A read of ``UCODE_LO`` or ``UCODE_HI`` returns that half of instruction pc. The microcode can be written or read only while ``ENABLE`` is clear and ``BUSY`` is clear, and the table below calls this state allowed. An allowed ``UCODE_HI`` write or microcode read waits, with no response, while the core domain is in reset, and completes once the reset ends. A ``UCODE_LO`` write and a refused access are answered at once.
 
 An address is unmapped when its bits [1:0] are not zero, or when it is neither a register in the table above nor in the microcode window from 0x1000 to 0x1FFF. Every access is answered as shown below.
 
@@ -453,7 +455,7 @@ A reset takes effect at the first rising edge of its clock that samples it low. 
      - Effect
    * - ``core_rst_n``
      - 4 core cycles
-     - Every hit, warp, instruction, queue entry, owed texel and counter is cleared without a verdict. Accepted hits without a verdict are lost. The microcode and the control registers are kept. A microcode access waits until the reset ends.
+     - Every hit, warp, instruction, queue entry, owed texel and counter is cleared without a verdict. Accepted hits without a verdict are lost. The microcode and the control registers are kept. An allowed ``UCODE_HI`` write or microcode read waits until the reset ends.
    * - ``ctl_rst_n``
      - 2 control cycles
      - ``CTRL``, ``ENTRY_PC``, ``STEP_LIMIT``, the holding register and the AXI4-Lite port are cleared, and an access in progress gets no response. ``ENABLE`` falls, so later hits are deferred, and resident warps run to their end. A microcode write that is in progress is either completed whole or not made at all, and no other instruction changes.

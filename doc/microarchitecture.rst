@@ -278,7 +278,7 @@ Only ``hit_ready``, its mode bit, ``tex_rsp_ready`` and the core reset status se
 Resets
 ------
 
-Both resets are synchronous and act at the first edge that samples them low. Because every gate of a domain is open during the cycle in which its reset is low, that edge clears every register of the domain, and ready and valid outputs are low from it. The core domain clears every fill, warp, pipeline stage, queue row, pending and staged bit, drain and counter, and ``hit_ready`` and ``tex_rsp_ready`` rise at the first edge that samples the reset high. The minimum of 4 core cycles is more than the single edge the core needs and lets the control domain sample ``CORE_RESET`` at one of its own edges. The control reset clears the AXI4-Lite state, the registers and the request half of the handshake at its first control edge, while the core sees it at two or more of its own edges and clears the acknowledge half, which the minimum of 2 control cycles covers. The intake treats ``ENABLE`` as clear from the first core edge that samples ``ctl_rst_n`` low, so a hit accepted at the control reset edge is already deferred. Warps that are resident or filling keep running, and those started after the reset take the cleared ``ENTRY_PC`` and ``STEP_LIMIT``. Data registers of the datapath have no reset and are never used without a valid bit.
+Both resets are synchronous and act at the first edge that samples them low. Because every gate of a domain is open during the cycle in which its reset is low, that edge clears every register of the domain, and ready and valid outputs are low from it. The core domain clears every fill, warp, pipeline stage, queue row, pending and staged bit, drain and counter, and ``hit_ready`` and ``tex_rsp_ready`` rise at the first edge that samples the reset high. The minimum of 4 core cycles is more than the single edge the core needs and lets the control domain sample ``CORE_RESET`` at one of its own edges. The control reset clears the AXI4-Lite state, the registers and the request half of the handshake at its first control edge, while the core sees it at two or more of its own edges and clears the acknowledge half, which the minimum of 2 control cycles covers. The intake takes ``ENABLE & ctl_rst_n`` into its mode register at every core edge, so a hit accepted at the first core edge that samples ``ctl_rst_n`` low still runs, and hits from the first control edge on are deferred. Warps that are resident or filling keep running, and those started after the reset take the cleared ``ENTRY_PC`` and ``STEP_LIMIT``. Data registers of the datapath have no reset and are never used without a valid bit.
 
 Cell count
 ----------

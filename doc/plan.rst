@@ -713,8 +713,11 @@ Timing budgets
    * - ``axi_*``
      - ``ctl_clk``
      - 940 ps
-   * - resets and ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``core_clk``
+     - 500 ps in ``func``, 3 ns in ``shift``
+   * - ``ctl_rst_n``
+     - ``ctl_clk``
      - 500 ps in ``func``, 3 ns in ``shift``
 
 Setup is met at SS, 0.63 V, 100 C with 5% OCV on cells and nets (10% on the macros, which have typical views only) and 35 ps of uncertainty. Hold is met at SS and FF with 10 ps of uncertainty. Port budgets count from the mean clock arrival at the registers. Every output comes from a register, so an output path has the register's clock-to-output and the wire to the pin, within 1.176 - 0.5 = 0.676 ns on the traversal links and 0.536 ns on the texel links. Every input goes to a register through at most one level of handshake logic. Logic is LVT by default, with SLVT on critical paths up to 35% of the cells.

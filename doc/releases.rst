@@ -60,7 +60,7 @@ Release 1.4
 
 Release 1.4 is the 8-lane part ``ahe_l8``, run ``l8_derivative_shift_inputs``, built by ``make release-1.4`` into ``build/l8``. It has release 1.3's function with ``LANES`` = 8 and 12 macros, laid out from synthesis on a die of 164.954 by 103.906 um (17,140 um\ :sup:`2`, goal 17,600), with release 1.2's grid, spare rules and tree step. Sign-off's port skew of the core clock is 20.9 ps. There are 100.1 hold buffers and 62.5 repair buffers per thousand cells with taps, against release 1.2's 97.1 and 67.5. ``make signoff SIGNOFF_ARGS=--release`` passed for releases 1.0 to 1.4 in a fresh clone of ``3f13fe0`` in 143 minutes. Release 1.4 was signed off again with ``--record`` on the 8-lane bench of ``eco/l8_tb.patch``, on the same routed DEF (``runs/l8_derivative.rst``, and the mutant draws in ``runs/l8_mutants.rst``). The README shows its picture.
 
-Release 1.4 adds these weaknesses. The 8-lane bench instantiates the top without ``AHE_LANES``. Its copy of the RTL sets the top's ``LANES`` default to 8 (``eco/lanes8_rtl.patch``), because sign-off elaborates the top with its defaults and its gate-level runs cannot take a parameter override on a netlist. Its first sign-off caught 90% of the mutants and passed those of control logic at their bar exactly, 70% (14 of 20). The bench patch ``eco/l8_tb.patch`` then killed three of the nine survivors and two of a ``--seed 2`` draw, and five more are traced with no port seeing them, without a proof, since the equivalence tool gave no answer. Two long-counter mutants, ``VERDICT_COUNT`` bit 27 and ``DEFER_COUNT`` bit 18, stay open misses, because no bench run can reach them in its time (``runs/l8_mutants.rst``). Hold at FF keeps +10.9 ps in functional mode and +11.2 ps in shift mode against the goal of 10, and the shift-mode figure needs the ECO's hook that times the AXI inputs from the core tree's reference register. Six bumps feed the die, none in the east column (specification, Release 1.4: the 8-lane derivative), so the drop of 1.99% is 0.8 point above release 1.2's and 0.17 point under its goal. The tree step delays two root leaves by a cell each to keep the hit and reset registers within the skew goal. Each output whose driver stands far from its pin gets a buffer at the pin, because the layout tool's timing model interpolates a long output wire optimistically. The views check allows 1 ps of optimism, and the largest on the 8-lane part is 0.1 ps. The farthest free point of the core lies 18.5 um from a spare set (specification, Release 1.4: the 8-lane derivative).
+Release 1.4 adds these weaknesses. The 8-lane bench instantiates the top without ``AHE_LANES``. Its copy of the RTL sets the top's ``LANES`` default to 8 (``eco/lanes8_rtl.patch``), because sign-off elaborates the top with its defaults and its gate-level runs cannot take a parameter override on a netlist. Its first sign-off caught 90% of the mutants and passed those of control logic at their bar exactly, 70% (14 of 20). The bench patch ``eco/l8_tb.patch`` then killed three of the nine survivors and two of a ``--seed 2`` draw, and five more are traced with no port seeing them, without a proof, since the equivalence tool gave no answer. Two long-counter mutants, ``VERDICT_COUNT`` bit 27 and ``DEFER_COUNT`` bit 18, stay open misses, because no bench run can reach them in its time (``runs/l8_mutants.rst``). Hold at FF keeps +10.9 ps in functional mode and +11.2 ps in shift mode against the goal of 10 (estimates at the macro pins), and the shift-mode figure needs the ECO's hook that times the AXI inputs from the core tree's reference register. Six bumps feed the die, none in the east column (specification, Release 1.4: the 8-lane derivative), so the drop of 1.99% is 0.8 point above release 1.2's and 0.17 point under its goal. The tree step delays two root leaves by a cell each to keep the hit and reset registers within the skew goal. Each output whose driver stands far from its pin gets a buffer at the pin, because the layout tool's timing model interpolates a long output wire optimistically. The views check allows 1 ps of optimism, and the largest on the 8-lane part is 0.1 ps. The farthest free point of the core lies 18.5 um from a spare set (specification, Release 1.4: the 8-lane derivative).
 
 Release 1.5
 -----------
@@ -70,7 +70,7 @@ Release 1.5
 
 Release 1.5 is the 950 MHz grade of the 8-lane part, ``ahe_l8_950``, run ``l8_950_synth_1176``, built by ``make release-1.5`` into ``build/l8_950``. It has release 1.4's function with the texel return register on the free clock (``eco/texel_return_rtl.patch``), with ``core_clk`` at 1.052 ns and ``ctl_clk`` at 2.104 ns, laid out anew on release 1.4's die, core, signal pins and pin order, which sign-off's frozen check holds to release 1.4's routed DEF. A second set of M7 straps stands halfway between release 1.4's, every 5.4 um (integration notes, The 950 MHz grade). Sign-off's port skew of the core clock is 43.6 ps against a limit of 52.6 ps at 1.052 ns. There are 96.0 hold buffers and 75.3 repair buffers per thousand cells with taps. ``make signoff SIGNOFF_ARGS=--release`` passed for releases 1.0 to 1.5 in a fresh clone of ``7dc1640`` in 199 minutes, with the routed DEF byte for byte that of the run (sha256 ``fdaf84ec...``). The picture shows its units on release 1.4's die.
 
-Release 1.5 adds these weaknesses. Its sources change the RTL of release 1.4 in one place (``eco/texel_return_rtl.patch``), and that the ports and registers behave as before is shown by the bench, the gate-level runs and the mutant draws in simulation, not by a sequential proof. Its synthesis runs at release 1.4's 1.176 ns, since at 1.052 ns the netlist filled 53.74% of the fixed core against the floorplan's 53.5%, so the repairs of the layout carry the faster clock, and the SLVT share rises from 3.2% to 10.5%, which adds 0.035 mW of leakage at TT. The skew of 67.5 ps keeps 2.5 ps under its goal of 70, between a root-leaf register and the latest multiply register, and sign-off's port skew of 43.6 ps stands under a limit that falls to 52.6 ps at 1.052 ns. Hold at FF keeps +12.6 ps in both modes against the goal of 10. The grid adds M7 straps every 5.4 um for a drop that was planned for macro power that scales with the clock, which sign-off's fixed macro figure does not do.
+Release 1.5 adds these weaknesses. Its sources change the RTL of release 1.4 in one place (``eco/texel_return_rtl.patch``), and that the ports and registers behave as before is shown by the bench, the gate-level runs and the mutant draws in simulation, not by a sequential proof. Its synthesis runs at release 1.4's 1.176 ns, since at 1.052 ns the netlist filled 53.74% of the fixed core against the floorplan's 53.5%, so the repairs of the layout carry the faster clock, and the SLVT share rises from 3.2% to 10.5%, which adds 0.035 mW of leakage at TT. The skew of 67.5 ps keeps 2.5 ps under its goal of 70, between a root-leaf register and the latest multiply register, and sign-off's port skew of 43.6 ps stands under a limit that falls to 52.6 ps at 1.052 ns. Hold at FF keeps +12.6 ps in both modes against the goal of 10 (estimates at the macro pins). The grid adds M7 straps every 5.4 um for a drop that was planned for macro power that scales with the clock, which sign-off's fixed macro figure does not do.
 
 Releases 1.6 to 1.8
 -------------------
@@ -85,14 +85,14 @@ These releases add these weaknesses. On the 10-lane part the two sets nearest th
 Figures of releases 1.0 to 1.2
 ------------------------------
 
-The README gives the figures of releases 1.3, 1.4 and 1.5. Those of the earlier releases are below, from sign-off unless the figure names the project's own check. Release 1.1's own checks ran on its ECO layout, which keeps release 1.0's placement and clock tree.
+The README gives the figures of releases 1.6, 1.7 and 1.8, and the run records and ``runs/signoff.csv`` those of releases 1.3, 1.4 and 1.5. Those of the earlier releases are below, from sign-off unless the figure names the project's own check or an estimate. Release 1.1's own checks ran on its ECO layout, which keeps release 1.0's placement and clock tree.
 
 .. csv-table::
    :header: "Target", "Limit", "1.0, ``l10_scan_by_leaf``", "1.1, ``l10_decerr_eco``", "1.2, ``l10_respin_eco_margin``"
 
-   "Setup at SS, 0.63 V, 100 C, 5% OCV", "0 ps (1.1 and 1.2: +30 ps)", "+44.3 ps", "+44.2 ps", "+58.4 ps"
-   "Hold at SS and FF, both modes", "0 ps (1.1 and 1.2: +10 ps at FF)", "+31.3 and +13.7 ps", "+31.1 and +13.7 ps", "+26.2 and +11.9 ps"
-   "Setup in shift mode", "0 ps", "+6,368 ps", "+6,367 ps", "+6,357 ps"
+   "Setup at SS, 0.63 V, 100 C, 5% OCV (estimate at the macro pins)", "0 ps (1.1 and 1.2: +30 ps)", "+44.3 ps", "+44.2 ps", "+58.4 ps"
+   "Hold at SS and FF, both modes (estimate at the macro pins)", "0 ps (1.1 and 1.2: +10 ps at FF)", "+31.3 and +13.7 ps", "+31.1 and +13.7 ps", "+26.2 and +11.9 ps"
+   "Setup in shift mode (estimate at the macro pins)", "0 ps", "+6,368 ps", "+6,367 ps", "+6,357 ps"
    "Clock insertion from the pin (own check)", "350 ps", "334 ps", "334 ps", "344 ps"
    "Skew between registers (own check)", "80 ps", "60 ps (sign-off 56 ps)", "60 ps", "75 ps (sign-off 63.9 ps)"
    "Clock-pin slew at TT", "60 ps", "not recorded", "not recorded", "20.7 ps"

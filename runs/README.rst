@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-Each row is one run of the layout flow, named by the design and what changed in it. Setup figures are at the slow corner with the late derate, and hold is the worse of the two corners, both from the router's own timer unless marked (s) for the sign-off run. Insertion and skew of the core clock are read by ``make check-clock-tree`` on the routed DEF with extracted wires. Cells count standard cells without fillers, taps included. Area is standard-cell area.
+Each row is one run of the layout flow, named by the design and what changed in it. Setup figures are at the slow corner with the late derate, and hold is the worse of the two corners, both from the router's own timer unless marked (s) for the sign-off run. Insertion and skew of the core clock are read by ``make check-clock-tree`` on the routed DEF with extracted wires. Cells count standard cells without fillers, taps included. Area is standard-cell area. Setup and hold are estimates at the macro pins, since the macros have typical views only.
 
 ``make metal-layout-image`` draws ``ahe_metal_layout.png`` from release 1.3's routed layout in ``build/metal/routed``: the spare cells in use in red, the other spare cells in black and the wires of the nets that the ECO changed, coloured by layer, over the strip of the die that they cross. It held ``l10_texdefer_metal`` when the picture was drawn. ``make respin-layout-image`` draws ``ahe_respin_layout.png`` from release 1.2's routed layout in ``build/respin/final``, with the spare cells in black. It held ``l10_respin_eco_margin`` when the picture was drawn. ``make layout-image`` draws ``ahe_layout.png`` (the standard cells coloured by unit, with the macros and the port sides) and ``make clock-image`` draws ``ahe_clock_tree.png``, both from the routed layout in ``build/flow/final``, which held ``l10_scan_by_leaf`` when they were drawn.
 
